@@ -81,7 +81,8 @@
       "+test=registers +seed=8",
       "+test=resets +seed=9",
       "+test=resets +seed=10 +verilator+rand+reset+2",
-      "+test=linkerr +seed=11"
+      "+test=linkerr +seed=11",
+      "+test=records +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

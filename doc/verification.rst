@@ -250,6 +250,17 @@ even ones, so together they reset in every cycle of each transfer.
        ID, CONTROL, STATUS and ``ARRIVALS_0`` and ``ARRIVALS_3`` must still
        read correctly. Then ``rst_n`` clears STATUS and traffic runs again.
      - S2
+   * - ``+test=records +seed=12``
+     - Controller queues of depth 1. Eight held rounds on partition 0, in
+       which every client fills its 32 reorder slots. The first reads 128
+       distinct lines, which leaves 127 bursts pending, so more than 170
+       burst entries are in use. Each of the others reads N distinct lines
+       (N = 96, 104, 112, 116, 120, 124 and 126) and then one more line
+       128 - N times, so the attaches to that line write waiter records
+       near the top of the list. Each round checks ``ARRIVALS_0`` while the
+       controller is held and ``ATTACHES_0`` and ``ISSUED_0`` after the
+       release.
+     - free lists and written flags at their upper ends
 
 Directed cases
 ~~~~~~~~~~~~~~
@@ -383,39 +394,41 @@ Mutants
 -------
 
 The mutants check of sign-off draws its mutants from the RTL and runs every
-run of this testbench on each. The counts below are from
+run of this testbench on each. The top's counts below are from
 ``signoff run signoff/iris_rdu.toml --only mutants --out build/mut/top -j 6``
-before the checks above were added and from the same command with the final
-testbench (682 s). The partition's count comes from the same
-testbench with ``u_part0`` mutated. Its configuration in
-``signoff/rdu_part.toml`` has no model entry for ``fakeregfile_64x64``, which
-the top's reorder RAM needs, so that bench did not build. The partition runs
-below used a run-time copy of that configuration under ``build/`` with the
-entry added, which is not in the repository. Its first run
-already had the exhaustion, latency and link checks, and its second added the
-attach boundary and the upper limit of the credit timing, so the partition
-was never run with the testbench as it was before. The partition stays below
-its bar of 26.
+before the checks above were added and from the same command with the
+testbench as it stood before the ``records`` run (682 s). The partition's
+count comes from the same testbench with ``u_part0`` mutated. Its first runs
+used a run-time copy of its configuration with the model entry of
+``fakeregfile_64x64`` added, which the configuration now has itself. The
+first of them already had the exhaustion, latency and link checks, and the
+second added the attach boundary and the upper limit of the credit timing.
+The last column is the run with ``records`` added, made with
+``--only lock,design,bench,mutants,coverage -j 3`` at each level (see
+Results).
 
 .. list-table:: Mutants caught
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 24 14 14 14 14 20
 
    * - Level
      - All, before
      - All, after
      - Control, before
      - Control, after
+     - With ``records``, all and control
    * - ``iris_rdu`` (bars 26 and 14)
      - 26 of 30
      - 28 of 30
      - 12 of 20
      - 15 of 20
+     - 28 of 30, 15 of 20
    * - ``rdu_part`` (bars 26 and 14)
      - 23 of 30
      - 24 of 30
      - 18 of 20
      - 18 of 20
+     - 26 of 30, 18 of 20
 
 The top-level mutants caught by the new checks are a waiter free queue allowed to fill to 12 (exhaustion, a hang or a reused
 chain head), group 6 of the waiter free list never found (only 122 of 128
@@ -424,7 +437,14 @@ bursts pending in a slot), the tail gate of slot 35 opened by other slots (a
 tag slot index outside its bank) and an inverted walker start flag (a data
 credit 9 cycles after beat 0 of the first burst after reset). In the
 partition, the attach boundary catches the mutant that drops the landing
-check of the decision, whose read then attaches in the landing cycle.
+check of the decision, whose read then attaches in the landing cycle. The
+``records`` run catches two more partition mutants. The written flag of
+waiter record 241 that holds for one cycle only loses the waiters behind that
+record when an attach writes it (``no R beat for 6001 cycles with 14 beats
+outstanding``). An inverted term of the group search of the burst free list
+hands out an entry that is in use once entries 0 to 159 are taken
+(``mc0: command tag 0x17800 reuses the chain head of tag 0x17800 in
+flight``).
 
 The survivors below change nothing that the ports show, as far as we could
 follow them through the RTL, and are left as they are:
@@ -456,12 +476,13 @@ follow them through the RTL, and are left as they are:
    * - beat 1 index of the landing ring also loaded on beat 1
      - The index is used in the beat 1 cycle, before the extra load, and
        is loaded again by the next beat 0.
-   * - burst entry 78 never free, or a free-list fault in a group above
-       about entry 170 (``u_burst_free``)
-     - At most 112 bursts can be pending (128 reads less a controller queue
-       of 16), so with the 48 tail entries and the queue of 4 the entries
-       above about 170 are never taken, and one missing entry is never
-       missed.
+   * - burst entry 78 never free, or entry 211 left free in the bitmap
+       when it is taken (``u_burst_free``)
+     - At most 127 bursts can be pending (128 reads less a controller queue
+       of at least 1), so with the 48 tail entries and the queue of 4 at
+       most 179 entries are in use. The search then takes from groups 11
+       and 12 at most, so entries from 208 up are never taken, and one
+       missing entry among the 208 free ones is never missed.
    * - column map and waiter RAM: chip enable or read enable stuck at 1,
        clock inverted
      - Extra reads land after the registered read data has been taken, and
@@ -481,12 +502,9 @@ i taken against i XOR 1) was caught by the random exhaustion rounds in a run
 before the attach boundary was added, as a hang, and survives the final
 testbench. The attach boundary draws random numbers before the exhaustion,
 so the random mix changed, and the mutant shows only when a record and its
-neighbour are freed in a particular order. It needs a directed pattern.
-
-One partition survivor is reachable but not yet caught: the set of one
-waiter record's written flag stuck at 0. It shows only when that record is
-written by an attach and not as a chain head, and the exhaustion rounds
-place attach records only up to about record 200.
+neighbour are freed in a particular order. It needs a directed pattern. In
+the last top run this mutant sits in ``u_part2``, which the ``records`` run
+does not load.
 
 Results
 -------
@@ -559,6 +577,42 @@ every channel showed misses of both 8 and 9 cycles, and eight second reads
 decided in the landing cycle in the attach boundary. The eleven runs took
 11.0 s of CPU time together, the longest being the two ``resets`` runs at
 2.6 s each and ``attach`` at 2.1 s.
+
+Run C1 added the ``records`` run (twelve runs, the most that sign-off
+allows) and is
+``signoff run signoff/iris_rdu.toml --only lock,design,bench,mutants,coverage -j 3``
+and the same for ``signoff/rdu_part.toml``. Lock, design, bench and coverage
+passed at both levels, and the top's mutants passed. The partition's mutants
+met both bars, but the check failed in this run only because the sign-off
+configuration still listed them as an open item, and sign-off asks for such
+an entry to be removed once nothing fails under it. The twelve runs took 17.9 s of CPU time
+together (``records`` 1.1 s).
+
+.. list-table:: Run C1
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - ``iris_rdu``
+     - 100% (875 of 875)
+     - 98.9% (364 of 368)
+     - 28 of 30
+     - 15 of 20
+   * - ``rdu_part``
+     - 100% (567 of 567)
+     - 99.6% (229 of 230)
+     - 26 of 30
+     - 18 of 20
+
+The branches left are the ``test_mode`` arms of the reset selects in
+``iris_rdu``, ``rdu_part`` and ``rdu_reset_sync``, which no functional run
+takes, and in ``rdu_reg_port`` the wait of a STATUS or counter read for
+the previous crossing to close, which the register host never meets. No
+coverage exclusion is used.
 
 In directed case 3, ``mcN_link_up`` falls at the second edge of ``rst_n`` low,
 and the controller model drops every read from then on, so a beat 0 due at

@@ -22,16 +22,19 @@ step() {
 }
 
 # Function checks of both levels, beside the partition's flow
-step function-rdu_part signoff run signoff/rdu_part.toml --only lock,design,bench,mutants -j 3 --out build/ci/rdu_part &
+step function-rdu_part signoff run signoff/rdu_part.toml --only lock,design,bench,mutants,coverage -j 3 --out build/ci/rdu_part &
 sleep 5
-step function-iris_rdu signoff run signoff/iris_rdu.toml --only lock,design,bench,mutants -j 3 --out build/ci/iris_rdu &
+step function-iris_rdu signoff run signoff/iris_rdu.toml --only lock,design,bench,mutants,coverage -j 3 \
+  -D part_views=build/iris_rdu/abstract --out build/ci/iris_rdu &
 
 # Partition through global placement, with the floorplan check and its bad case
 step flow-rdu_part make ci-flow NUM_CORES=8
 step abstract-rdu_part make abstract-part NUM_CORES=8
 step early-rdu_part signoff run signoff/rdu_part.toml --early build/rdu_part/placed.odb --out build/ci/rdu_part.early
 step synth-iris_rdu make synth-top NUM_CORES=8
-step early-iris_rdu signoff run signoff/iris_rdu.toml --early build/iris_rdu/synth.v --out build/ci/iris_rdu.early
+step early-iris_rdu signoff run signoff/iris_rdu.toml --early build/iris_rdu/synth.v \
+  -D part_views=build/iris_rdu/abstract --out build/ci/iris_rdu.early
+step four-state make four-state four-state-bad
 wait
 
 # Every step leaves its verdict, the background ones too

@@ -17,6 +17,9 @@ module iris_rdu_tb;
   // Cycles the bench allows the reg_clk side to re-send CONTROL after a reset ends
   localparam int CONFIG_SETTLE_REG_CYCLES = 16;
 
+  // Distinct lines ahead of the repeated line in the held rounds of the records run
+  localparam int unsigned RECORD_ROUND_LINES [7] = '{96, 104, 112, 116, 120, 124, 126};
+
   // Requests per row in the DRAIN_CAP probe
   localparam int PROBE_LENGTH = 5;
 
@@ -1114,68 +1117,74 @@ module iris_rdu_tb;
   endtask
 
   // Every client fills its 32 reorder slots with reads of one partition while its controller is
-  // held, so the waiter records run short and arrivals wait at the partition's input. The first
-  // round reads 128 distinct lines over three rows of every bank, so every row slot holds two or
-  // three pending bursts. The second round reads 32 lines from every client, on the records that
-  // the first round freed in landing order.
-  task automatic exhaust_records(int unsigned channel);
+  // held, so the waiter records run short and arrivals wait at the partition's input. Position p of
+  // the line list is read by client p % 4, and line n is column n / 48 of bank n % 16 in row
+  // n / 16 % 3 of the round's three rows, so 128 distinct lines fill every row slot.
+  task automatic held_round(int unsigned channel, string label, int unsigned lines [128]);
     logic [14:0] rows [3];
     logic [31:0] arrivals_before;
     logic [31:0] attaches_before;
     logic [31:0] issued_before;
     logic [31:0] value;
     int unsigned base;
+    bit used [int unsigned];
+    int unsigned expected_commands;
+    int unsigned held_commands;
+    for (int index = 0; index < 3; index++) rows[index] = fresh_row();
+    for (int position = 0; position < 128; position++) used[lines[position]] = 1'b1;
+    expected_commands = used.num();
+    held_commands = (expected_commands < int'(mc_queue_depth[channel])) ? expected_commands : mc_queue_depth[channel];
+    drain();
+    read_register(8'(8'h10 + 16 * channel), arrivals_before);
+    read_register(8'(8'h14 + 16 * channel), attaches_before);
+    read_register(8'(8'h18 + 16 * channel), issued_before);
+    @(negedge clk);
+    mc_pause[channel] = 1'b1;
+    base = command_count[channel];
+    for (int index = 0; index < 32; index++) begin
+      for (int client = 0; client < CLIENTS; client++) begin
+        int unsigned line;
+        line = lines[index * CLIENTS + client];
+        push_request(client, read_request(channel, line % 16, rows[(line / 16) % 3], line / 48));
+      end
+    end
+    wait_cycles(600);
+    read_register(8'(8'h10 + 16 * channel), value);
+    // The 256 waiter records cover 128 enqueues, so every read must reach the partition
+    if (value != arrivals_before + 128)
+      fail($sformatf("%s: partition %0d took %0d reads with its controller held, expected 128", label, channel,
+                     value - arrivals_before));
+    if (command_count[channel] != base + held_commands)
+      fail($sformatf("%s: %0d commands at mc%0d under a held queue of %0d", label, command_count[channel] - base,
+                     channel, mc_queue_depth[channel]));
+    @(negedge clk);
+    mc_pause[channel] = 1'b0;
+    drain();
+    wait_cycles(20);
+    read_register(8'(8'h14 + 16 * channel), value);
+    if (value != attaches_before + 128 - expected_commands)
+      fail($sformatf("%s on partition %0d: %0d attaches, expected %0d", label, channel, value - attaches_before,
+                     128 - expected_commands));
+    read_register(8'(8'h18 + 16 * channel), value);
+    if (value != issued_before + expected_commands)
+      fail($sformatf("%s on partition %0d: %0d commands, expected %0d", label, channel, value - issued_before,
+                     expected_commands));
+  endtask
+
+  // The first round reads 128 distinct lines over three rows of every bank, so every row slot holds
+  // two or three pending bursts. The second round reads 32 lines from every client, on the records
+  // that the first round freed in landing order. Rounds 2 and 3 mix one to several reads per line in
+  // a random order, so a burst's records are spread among those of other bursts and come back in
+  // another order.
+  task automatic exhaust_records(int unsigned channel);
     for (int round = 0; round < 4; round++) begin
       int unsigned lines [128];
-      bit used [int unsigned];
-      int unsigned expected_commands;
-      for (int index = 0; index < 3; index++) rows[index] = fresh_row();
-
-      // Rounds 2 and 3 mix one to several reads per line in a random order, so a burst's records
-      // are spread among those of other bursts and come back in another order
-      used.delete();
       for (int position = 0; position < 128; position++) begin
         if (round == 0) lines[position] = position;
         else if (round == 1) lines[position] = position / 4;
         else lines[position] = draw(96);
-        used[lines[position]] = 1'b1;
       end
-      expected_commands = used.num();
-      drain();
-      read_register(8'(8'h10 + 16 * channel), arrivals_before);
-      read_register(8'(8'h14 + 16 * channel), attaches_before);
-      read_register(8'(8'h18 + 16 * channel), issued_before);
-      @(negedge clk);
-      mc_pause[channel] = 1'b1;
-      base = command_count[channel];
-      for (int index = 0; index < 32; index++) begin
-        for (int client = 0; client < CLIENTS; client++) begin
-          int unsigned line;
-          line = lines[index * CLIENTS + client];
-          push_request(client, read_request(channel, line % 16, rows[(line / 16) % 3], line / 48));
-        end
-      end
-      wait_cycles(600);
-      read_register(8'(8'h10 + 16 * channel), value);
-      // The 256 waiter records cover 128 enqueues, so every read must reach the partition
-      if (value != arrivals_before + 128)
-        fail($sformatf("records round %0d: partition %0d took %0d reads with its controller held, expected 128",
-                       round, channel, value - arrivals_before));
-      if (command_count[channel] != base + mc_queue_depth[channel])
-        fail($sformatf("records round %0d: %0d commands at mc%0d under a held queue of %0d", round,
-                       command_count[channel] - base, channel, mc_queue_depth[channel]));
-      @(negedge clk);
-      mc_pause[channel] = 1'b0;
-      drain();
-      wait_cycles(20);
-      read_register(8'(8'h14 + 16 * channel), value);
-      if (value != attaches_before + 128 - expected_commands)
-        fail($sformatf("records round %0d on partition %0d: %0d attaches, expected %0d", round, channel,
-                       value - attaches_before, 128 - expected_commands));
-      read_register(8'(8'h18 + 16 * channel), value);
-      if (value != issued_before + expected_commands)
-        fail($sformatf("records round %0d on partition %0d: %0d commands, expected %0d", round, channel,
-                       value - issued_before, expected_commands));
+      held_round(channel, $sformatf("records round %0d", round), lines);
     end
   endtask
 
@@ -1407,6 +1416,25 @@ module iris_rdu_tb;
     attach_boundary();
     for (int channel = 0; channel < CHANNELS; channel++) exhaust_records(channel);
     check_counters("attach");
+  endtask
+
+  // Held rounds on partition 0 under a controller queue of one, which push both free lists to their
+  // upper ends. 128 distinct lines leave 127 bursts pending, so more than 170 burst entries are in
+  // use. Each later round reads some distinct lines and then one more line many times, so the
+  // attaches to that line write waiter records near the top of the list.
+  task automatic test_records();
+    int unsigned lines [128];
+    set_controllers(1, 24, 0, 1);
+    start_up();
+    for (int position = 0; position < 128; position++) lines[position] = position;
+    held_round(0, "distinct lines", lines);
+    foreach (RECORD_ROUND_LINES[round]) begin
+      int unsigned distinct;
+      distinct = RECORD_ROUND_LINES[round];
+      for (int position = 0; position < 128; position++) lines[position] = (position < distinct) ? position : distinct;
+      held_round(0, $sformatf("%0d lines then one line", distinct), lines);
+    end
+    check_counters("records");
   endtask
 
   task automatic pinning_sweep();
@@ -2239,6 +2267,7 @@ module iris_rdu_tb;
       "registers": test_registers();
       "resets": test_resets();
       "linkerr": test_linkerr();
+      "records": test_records();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
