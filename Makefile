@@ -25,14 +25,17 @@ kit-libs:
 part := build/rdu_part
 part_sources = $(shell flow/common/design_files.py designs/rdu_part.json)
 part_inputs := flow/rdu_part/settings.tcl $(common_tcl) constraints/rdu_part.func.sdc $(kit_libs)
+part_late_inputs := $(part_inputs) flow/rdu_part/post_place.tcl flow/common/corners.tcl
+part_macros := fakeram7_64x256 fakeram_256x64 fakeram7_256x32
 
-.PHONY: synth-part floorplan-part scan-part pdn-part place-part check-floorplan-part
+.PHONY: synth-part floorplan-part scan-part pdn-part place-part cts-part grt-part route-part eco-part \
+  outputs-part gds-part views-part handoff-part check-floorplan-part
 
 # Synthesis reads only the clock period from the constraints, so other edits leave it alone
 synth-part: kit-libs
 	@mkdir -p $(part)
 	sed -nE 's/^create_clock .*-period ([0-9.]+).*/\1/p' constraints/rdu_part.func.sdc >$(part)/synth_period.txt
-	$(stage) $(part)/synth.v designs/rdu_part.json $(part_sources) flow/rdu_part/config.mk \
+	$(stage) $(part)/synth.v $(part_sources) flow/rdu_part/config.mk \
 	  flow/common/synth.sh flow/common/synth_cells.py $(part)/synth_period.txt $(kit_libs) -- \
 	  flow/common/synth.sh rdu_part
 
@@ -51,6 +54,48 @@ pdn-part: scan-part
 place-part: pdn-part
 	$(stage) $(part)/placed.odb $(part)/pdn.odb flow/rdu_part/place.tcl $(part_inputs) -- \
 	  $(openroad) -log $(part)/place.log flow/rdu_part/place.tcl
+
+cts-part: place-part
+	$(stage) $(part)/cts.odb $(part)/placed.odb flow/common/cts.tcl flow/common/clock.tcl $(part_late_inputs) -- \
+	  env LEVEL=rdu_part $(openroad) -log $(part)/cts.log flow/common/cts.tcl
+
+grt-part: cts-part
+	$(stage) $(part)/grt.odb $(part)/cts.odb flow/common/global_route.tcl $(part_late_inputs) -- \
+	  env LEVEL=rdu_part $(openroad) -log $(part)/grt.log flow/common/global_route.tcl
+
+route-part: grt-part
+	$(stage) $(part)/routed.odb $(part)/grt.odb flow/common/detail_route.tcl $(part_late_inputs) -- \
+	  env LEVEL=rdu_part $(openroad) -log $(part)/route.log flow/common/detail_route.tcl
+
+# Last repairs on the routed database, with extracted parasitics
+eco-part: route-part
+	$(stage) $(part)/final.odb $(part)/routed.odb flow/common/eco.tcl $(part_late_inputs) -- \
+	  env LEVEL=rdu_part $(openroad) -log $(part)/eco.log flow/common/eco.tcl
+
+outputs-part: eco-part
+	$(stage) $(part)/final.spef $(part)/final.odb flow/common/outputs.tcl constraints/rdu_part.shift.sdc \
+	  $(part_late_inputs) -- \
+	  env LEVEL=rdu_part $(openroad) -log $(part)/outputs.log flow/common/outputs.tcl
+
+gds-part: outputs-part
+	$(stage) $(part)/final.gds $(part)/final.def flow/common/gds.sh -- \
+	  flow/common/gds.sh rdu_part "$(part_macros)"
+
+views-part: outputs-part
+	@for corner in slow typical fast; do \
+	  $(stage) $(part)/handoff/rdu_part_$$corner.lib $(part)/final.odb $(part)/final.spef flow/common/views.tcl \
+	    $(part_late_inputs) -- \
+	    env LEVEL=rdu_part VIEW_CORNER=$$corner $(openroad) -log $(part)/views_$$corner.log flow/common/views.tcl \
+	    || exit 1; \
+	done
+
+# Hand-off views: GDS, LEF, Liberty of each corner, netlist, SPEF and SDC
+handoff-part: gds-part views-part
+	cp $(part)/final.gds $(part)/handoff/rdu_part.gds
+	cp $(part)/final.v $(part)/handoff/rdu_part.v
+	cp $(part)/final.spef $(part)/handoff/rdu_part.spef
+	PICTURE_DB=$(part)/final.odb PICTURE_PNG=$(part)/rdu_part_final.png PICTURE_MACROS="$(part_macros)" \
+	  PICTURE_RESOLUTION=0.25 openroad -exit -no_init -threads 4 -log $(part)/picture.log flow/common/picture.tcl
 
 # Floorplan and scan targets of the placed partition
 check-floorplan-part: place-part
@@ -72,6 +117,78 @@ check-floorplan-bad:
 .PHONY: ci-flow
 ci-flow: check-floorplan-bad check-floorplan-part
 
+# Project checks
+# Four-state simulation: no control output unknown after reset
+.PHONY: four-state four-state-bad
+four-state:
+	scripts/four_state.py --level rdu_part
+	scripts/four_state.py --level iris_rdu
+
+# The check must fail when rst_n is never asserted
+four-state-bad:
+	scripts/four_state.py --level iris_rdu --unreset rst_n --expect-x axi0_arready
+	scripts/four_state.py --level rdu_part --unreset rst_n --expect-x mc_cmd_valid
+
+# Scan shift through every chain of the routed netlists, and its failing case
+.PHONY: scan-shift scan-shift-part scan-shift-top scan-shift-bad
+scan-shift: scan-shift-part scan-shift-top
+
+scan-shift-part:
+	$(PYTHON) scripts/scan_shift.py --top rdu_part --out build/scan_shift/rdu_part build/rdu_part/final.v
+
+scan-shift-top:
+	$(PYTHON) scripts/scan_shift.py --top iris_rdu --out build/scan_shift/iris_rdu build/iris_rdu/final.v \
+	  build/rdu_part/final.v
+
+scan-shift-bad:
+	scripts/scan_shift_bad.sh
+
+# SLVT share, channel width, SRAM power and the assembled IR map, each with its failing case
+openroad_one := openroad -exit -no_init -threads 1
+.PHONY: check-slvt check-slvt-bad check-channels check-channels-bad check-macro-power \
+  check-macro-power-bad ir-map ir-map-bad
+
+check-slvt:
+	@mkdir -p build/checks
+	SLVT_DB=build/rdu_part/final.odb $(openroad_one) -log build/checks/slvt_rdu_part.log scripts/check_slvt.tcl
+	SLVT_DB=build/iris_rdu/final.odb SLVT_PART_DB=build/rdu_part/final.odb \
+	  $(openroad_one) -log build/checks/slvt_iris_rdu.log scripts/check_slvt.tcl
+
+check-slvt-bad:
+	@mkdir -p build/checks
+	@if SLVT_DB=tests/cases/check_slvt_over.def $(openroad_one) -log build/checks/slvt_bad.log \
+	    scripts/check_slvt.tcl >/dev/null 2>&1; then echo "check_slvt passed 40% SLVT"; exit 1; fi
+	@grep -q "MISS: slvt_over: 2 SLVT of 5" build/checks/slvt_bad.log
+
+check-channels:
+	@mkdir -p build/checks
+	CHANNELS_DB=build/iris_rdu/final.odb $(openroad_one) -log build/checks/channels.log scripts/check_channels.tcl
+
+check-channels-bad:
+	@mkdir -p build/checks
+	@if CHANNELS_DB=tests/cases/check_channels_wide.def CHANNELS_LEF=tests/cases/check_channels_wide.lef \
+	    $(openroad_one) -log build/checks/channels_bad.log scripts/check_channels.tcl >/dev/null 2>&1; then \
+	  echo "check_channels passed a 12 um channel"; exit 1; fi
+	@grep -q "MISS: channel u_part1 | u_part2: 12.096 um" build/checks/channels_bad.log
+
+check-macro-power:
+	$(PYTHON) scripts/check_macro_power.py build/signoff/rdu_part build/signoff/iris_rdu
+
+check-macro-power-bad:
+	@mkdir -p build/checks
+	@if $(PYTHON) scripts/check_macro_power.py tests/cases/check_macro_power_kit_liberty \
+	    >build/checks/macro_power_bad.log; then echo "check_macro_power passed Liberty internal power"; exit 1; fi
+	@grep -q "Liberty adds 2.5002 mW" build/checks/macro_power_bad.log
+
+ir-map:
+	$(PYTHON) scripts/ir_map.py --top build/signoff/iris_rdu --part build/signoff/rdu_part --out build/checks/ir_map
+
+ir-map-bad:
+	@mkdir -p build/checks
+	@if $(PYTHON) scripts/ir_map.py --top tests/cases/ir_map_over/top --part tests/cases/ir_map_over/part \
+	    --out build/checks/ir_map_over >build/checks/ir_map_bad.log; then echo "ir_map passed 3.2%"; exit 1; fi
+	@grep -q "MISS: VDD worst 22.500 mV" build/checks/ir_map_bad.log
+
 # Protocol models, run outside CI
 .PHONY: model
 model:
@@ -79,6 +196,12 @@ model:
 
 # Top level
 include flow/iris_rdu/iris_rdu.mk
+
+# Both levels from a clean checkout to GDS and hand-off views, then the signoff command on each
+# and the project's checks. It takes hours, so it runs outside CI; its failures are the next work.
+.PHONY: signoff
+signoff: handoff-part handoff-top power-sources-top
+	scripts/signoff.sh
 
 # Continuous integration, as .ci/run calls it
 .PHONY: ci

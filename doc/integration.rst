@@ -11,9 +11,10 @@ needs beyond *Interface*.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. The same views exist
-for ``rdu_part``, which the top itself reads, and for ``iris_rdu``, which the
-chip reads.
+The Makefile builds every view from a clean checkout (``make handoff-part``
+and ``make handoff-top``) into ``build/rdu_part/handoff`` and
+``build/iris_rdu/handoff``. The same views exist for ``rdu_part``, which the
+top itself reads, and for ``iris_rdu``, which the chip reads.
 
 .. list-table::
    :header-rows: 1
@@ -30,9 +31,11 @@ chip reads.
    * - netlist
      - final Verilog netlist with scan chains and clock trees
    * - SPEF
-     - extracted parasitics for each corner
+     - extracted parasitics, from the kit's one set of extraction rules, which
+       serves both corners
    * - SDC
-     - constraints for the functional mode and for scan shift
+     - constraints for the functional mode and for scan shift, with the port
+       budgets resolved against the built clock tree
 
 The timing models are written from the routed database, one corner per
 session, from an SDC that leaves out the driving cell of the clock port. With

@@ -1,5 +1,5 @@
 # Iris-RDU top level: sign-off configuration that follows the implementation
-include = "signoff/iris_rdu.limits.toml"
+include = ["signoff/iris_rdu.limits.toml", "signoff/iris_rdu.power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -15,13 +15,16 @@ sdc = ["constraints/iris_rdu.func.sdc"]
 name = "shift"
 sdc = ["constraints/iris_rdu.func.sdc", "constraints/iris_rdu.shift.sdc"]
 
-# The partition, hardened and placed four times. Its views come from its placed
-# database until it is routed, so timing through them is an estimate.
+# The partition, hardened and placed four times, through its hand-off views. CI, which stops
+# at placement, passes -D part_views=build/iris_rdu/abstract for views of the placed partition.
+[vars]
+part_views = "build/rdu_part/handoff"
+
 [[macro]]
 name = "rdu_part"
-lef = "build/iris_rdu/abstract/rdu_part.lef"
-gds = "build/rdu_part/final.gds"
-lib = { slow = "build/iris_rdu/abstract/rdu_part_slow.lib", typical = "build/iris_rdu/abstract/rdu_part_typical.lib", fast = "build/iris_rdu/abstract/rdu_part_fast.lib" }
+lef = "$part_views/rdu_part.lef"
+gds = "build/rdu_part/handoff/rdu_part.gds"
+lib = { slow = "$part_views/rdu_part_slow.lib", typical = "$part_views/rdu_part_typical.lib", fast = "$part_views/rdu_part_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"

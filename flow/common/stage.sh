@@ -33,6 +33,14 @@ if [[ -f $output && -f $stamp && $(cat "$stamp") == "$digest" ]]; then
   exit 0
 fi
 
+# STAGE_TOUCH=1 records the inputs as built without running the command, as make -t does, after
+# an edit that cannot change this output
+if [[ ${STAGE_TOUCH:-0} == 1 && -f $output ]]; then
+  echo "$digest" >"$stamp"
+  echo "$output marked up to date"
+  exit 0
+fi
+
 rm -f "$stamp"
 mkdir -p "$(dirname "$output")"
 start=$(date +%s)

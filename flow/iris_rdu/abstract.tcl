@@ -3,6 +3,7 @@
 # every view gets the slow clock-to-output.
 
 source [file dirname [info script]]/../common/flow.tcl
+source $project/flow/common/corners.tcl
 set corner $::env(ABSTRACT_CORNER)
 set part_db [file normalize $::env(PART_DB)]
 set out_dir [file normalize $::env(PART_ABSTRACT_DIR)]
@@ -10,11 +11,8 @@ set part_macros {fakeram7_64x256 fakeram_256x64 fakeram7_256x32}
 file mkdir $out_dir
 
 source $platform_dir/liberty_suppressions.tcl
-set process [dict get {slow SS typical TT fast FF} $corner]
-foreach vt {LVT RVT SLVT} {
-  foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${process}_nldm_*.lib*]] {
-    read_liberty $lib
-  }
+foreach lib [kit_liberty_files [dict get {slow SS typical TT fast FF} $corner]] {
+  read_liberty $lib
 }
 foreach macro $part_macros {
   read_liberty $project/build/kit/$macro.lib
@@ -43,10 +41,14 @@ puts $sdc_out "# rdu_part.func.sdc without set_driving_cell, written by flow/iri
 puts $sdc_out [join $kept \n]
 close $sdc_out
 puts "Abstract: $dropped set_driving_cell lines left out of the partition's SDC"
+# Wires are estimated from placement. Clocks are ideal on the placed database, and propagated
+# through the tree once it is built (PART_TREE_BUILT = 1).
+if {[info exists ::env(PART_TREE_BUILT)] && $::env(PART_TREE_BUILT)} {
+  set ::clock_tree_built 1
+}
 read_constraints $sdc_copy
-
-# Placed, not routed: wires are estimated from placement, clocks are ideal
 source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 set_clock_latency -source 0 [all_clocks]

@@ -1,0 +1,166 @@
+# Clock tree procedures shared by both levels
+
+# Macro clock pins leave their net before the tree is built, so the builder balances only
+# registers and clock gates. Returns {instance pin net} for each pin taken off.
+proc detach_clock_pins {instances} {
+  set detached {}
+  foreach inst $instances {
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ne "CLOCK" && ![string match -nocase *clk [$mterm getName]]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      lappend detached [list [$inst getName] [$mterm getName] [$net getName]]
+      $iterm disconnect
+    }
+  }
+  puts "Clock tree: [llength $detached] macro clock pins held back from the tree builder"
+  return $detached
+}
+
+# Latency in ps at a driver or sink pin, midway between early and late, at the slow corner
+proc pin_latency_ps {pin clock} {
+  set vertex [lindex [$pin vertices] end]
+  set times [::clock_arrival::at_vertex $vertex rise]
+  if {![dict exists $times $clock]} {
+    return ""
+  }
+  set corners [dict get $times $clock]
+  set corner [expr {[dict exists $corners slow] ? "slow" : [lindex [dict keys $corners] 0]}]
+  return [expr {[dict get $corners $corner] * 1e12}]
+}
+
+proc driver_pin {net_name} {
+  foreach pin [get_pins -quiet -of_objects [get_nets $net_name]] {
+    if {[get_property $pin direction] eq "output"} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# Mean register latency of a clock at the slow corner, SRAMs and blocks left out
+proc register_latency_ps {clock skip} {
+  set latencies [::clock_arrival::latencies $skip]
+  if {![dict exists $latencies $clock]} {
+    error "clock $clock reaches no register"
+  }
+  set values {}
+  dict for {pin corners} [dict get $latencies $clock] {
+    set corner [expr {[dict exists $corners slow] ? "slow" : [lindex [dict keys $corners] 0]}]
+    lappend values [expr {[dict get $corners $corner] * 1e12}]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts [format "Clock tree: %s reaches %d registers, latency %.1f to %.1f ps, mean %.1f ps" $clock \
+    [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
+  return $mean
+}
+
+# Insertion delay of a hardened block, in ps, from its Liberty view (max_clock_tree_path, rise)
+proc liberty_insertion_ps {lib_file} {
+  set in [open $lib_file]
+  set text [read $in]
+  close $in
+  set start [string first max_clock_tree_path $text]
+  if {$start < 0 || ![regexp -start $start {values\("([-0-9.eE]+)"\)} $text -> value]} {
+    error "$lib_file has no max_clock_tree_path"
+  }
+  return $value
+}
+
+# Each held-back clock pin joins the tree net whose driver is nearest to it among those that
+# switch early_ps before the registers' mean, given for each master (an SRAM's 50 ps, or a
+# block's own insertion delay). An SRAM's 50 ps input hold is then met by the early clock
+# instead of buffers, and a block's registers switch with the level's own. Where no net
+# switches that early, the earliest nets of the tree serve.
+proc attach_clock_pins {detached clock skip early_by_master} {
+  set mean [register_latency_ps $clock $skip]
+  set drivers {}
+  foreach net [[block] getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ne "CLOCK"} continue
+    set iterm [$net getFirstOutput]
+    if {$iterm eq "NULL" || ![string match clkbuf* [[$iterm getInst] getName]]} continue
+    set pin [driver_pin $name]
+    if {$pin eq ""} continue
+    set latency [pin_latency_ps $pin $clock]
+    if {$latency eq ""} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend drivers [list $name $latency $x $y]
+  }
+  if {![llength $drivers]} {
+    error "no clock tree drivers found for $clock"
+  }
+  set earliest [tcl::mathfunc::min {*}[lmap driver $drivers {lindex $driver 1}]]
+
+  foreach entry $detached {
+    lassign $entry inst_name pin_name old_net
+    set inst [[block] findInst $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    set target [expr {$mean - [dict get $early_by_master [[$inst getMaster] getName]]}]
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set windows {{-25 5} {-50 15} {-100 40}}
+    if {$target < $earliest} {
+      set windows [list [list [expr {$earliest - $target - 1}] [expr {$earliest - $target + 20}]]]
+    }
+    foreach window $windows {
+      lassign $window low high
+      foreach driver $drivers {
+        lassign $driver name latency dx dy
+        if {$latency < $target + $low || $latency > $target + $high} continue
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+          set best [list $name $distance $latency]
+        }
+      }
+      if {$best ne ""} break
+    }
+    if {$best eq ""} {
+      error "no clock tree net switches near [format %.0f $target] ps for $inst_name/$pin_name"
+    }
+    $iterm connect [[block] findNet [lindex $best 0]]
+    puts [format "Clock tree: %s/%s on %s (driver at %.1f ps, %.1f um away; target %.1f ps)" \
+      $inst_name $pin_name [lindex $best 0] [lindex $best 2] [um [lindex $best 1]] $target]
+  }
+}
+
+# Insertion delay and skew of each clock at each corner: registers, then every macro clock pin
+proc report_clock_tree {file skip} {
+  set out [open $file w]
+  set latencies [::clock_arrival::latencies $skip]
+  puts $out [format "%-10s %-6s %8s %10s %10s %10s %10s" clock corner sinks "min ps" "mean ps" "max ps" "skew ps"]
+  dict for {clock pins} $latencies {
+    set by_corner {}
+    dict for {pin corners} $pins {
+      dict for {corner seconds} $corners {
+        dict lappend by_corner $corner [expr {$seconds * 1e12}]
+      }
+    }
+    dict for {corner values} $by_corner {
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      puts $out [format "%-10s %-6s %8d %10.1f %10.1f %10.1f %10.1f" $clock $corner [llength $values] \
+        $low [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $high [expr {$high - $low}]]
+    }
+  }
+  puts $out ""
+  puts $out [format "%-60s %-8s %-6s %10s" "macro clock pin" clock corner "latency ps"]
+  set masters [lsort -unique [lmap inst [macro_instances] {[$inst getMaster] getName}]]
+  foreach master $masters {
+    foreach cell [get_cells -hierarchical -filter "ref_name == $master" *] {
+      foreach pin [get_pins -of_objects $cell] {
+        if {![string match -nocase *clk [get_property $pin lib_pin_name]]} continue
+        set vertex [lindex [$pin vertices] 0]
+        dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
+          dict for {corner seconds} $corners {
+            puts $out [format "%-60s %-8s %-6s %10.1f" [get_full_name $pin] $clock $corner \
+              [expr {$seconds * 1e12}]]
+          }
+        }
+      }
+    }
+  }
+  close $out
+  puts [exec cat $file]
+}

@@ -1,0 +1,68 @@
+# Clock tree of either level, with the SRAM clock pins hung early on it, then setup and hold
+# repair against the tree. LEVEL names the level (rdu_part or iris_rdu).
+
+source [file dirname [info script]]/../$::env(LEVEL)/post_place.tcl
+source $project/flow/common/clock.tcl
+
+open_stage $build/placed.odb
+read_constraints $level_sdc
+set_flow_dont_use
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set macro_masters [lsort -unique [lmap inst [macro_instances] {[$inst getMaster] getName}]]
+
+# Tree on the registers and clock gates
+set macro_clock_pins [detach_clock_pins [macro_instances]]
+repair_clock_inverters
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -repair_clock_nets
+estimate_parasitics -placement
+save_stage $build/cts_tree.odb
+
+# Macro clock pins on the built tree: SRAMs early for their input hold, blocks early by their
+# own insertion delay. Until they are back the macros are unclocked, so the constraints are read
+# without their checks here, and with them once the pins are on.
+set ::clock_tree_built 1
+read_sdc $level_sdc
+estimate_parasitics -placement
+set early_by_master {}
+foreach master $macros {
+  dict set early_by_master $master $sram_clock_early_ps
+}
+foreach {master lib_file} $block_views {
+  dict set early_by_master $master [liberty_insertion_ps $lib_file]
+}
+attach_clock_pins $macro_clock_pins clk $macro_masters $early_by_master
+detailed_placement
+estimate_parasitics -placement
+
+# Constraints again, with the port budgets taken from the built tree
+read_constraints $level_sdc
+estimate_parasitics -placement
+
+# Repair against the tree
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps -skip_pin_swap
+hold_repair $hold_margin_ps 40
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies {VDD VSS}
+
+# Reports
+estimate_parasitics -placement
+file mkdir $build/reports
+report_clock_tree $build/reports/cts_clock_tree.txt $macro_masters
+set report $build/reports/cts_timing.rpt
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+report_tns >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 >> $report
+puts [format "Clock tree: setup WNS %.1f ps, hold WNS %.1f ps, setup TNS %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+  [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+save_stage $build/cts.odb

@@ -1,0 +1,40 @@
+# Global routing with repair on the routed estimates, for either level (LEVEL = rdu_part or
+# iris_rdu)
+
+source [file dirname [info script]]/../$::env(LEVEL)/post_place.tcl
+
+open_stage $build/cts.odb
+set ::clock_tree_built 1
+read_constraints $level_sdc
+set_flow_dont_use
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+file mkdir $build/reports
+
+# Global route
+global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts [format "Global route: setup WNS %.1f ps, hold WNS %.1f ps before repair" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Repair on routed estimates
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps -skip_pin_swap
+hold_repair $hold_margin_ps 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
+estimate_parasitics -global_routing
+set report $build/reports/grt_timing.rpt
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+report_tns >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 >> $report
+puts [format "Global route: setup WNS %.1f ps, hold WNS %.1f ps, setup TNS %.1f ps after repair" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+  [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+save_stage $build/grt.odb
+

@@ -1,0 +1,36 @@
+# iris_rdu stages from the clock tree on: views, paths and settings
+
+source [file dirname [info script]]/setup.tcl
+source $project/flow/common/corners.tcl
+# Stages from the clock tree on: both corners, with the partition's view of each
+set design iris_rdu
+set level_sdc $top_sdc
+proc open_stage {odb} {
+  global macros abstract_dir
+  read_kit_corners $macros [dict create rdu_part \
+    [dict create slow $abstract_dir/rdu_part_slow.lib fast $abstract_dir/rdu_part_fast.lib]]
+  read_lef $abstract_dir/rdu_part.lef
+  read_db $odb
+}
+
+# Hardened blocks and the Liberty view that gives their insertion delay
+set block_views [list rdu_part $abstract_dir/rdu_part_slow.lib]
+
+# Routing: signals on M2 to M7, M8 and M9 for the grid only
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set sram_clock_early_ps 50
+
+# Repair after the tree and after global routing
+set setup_margin_ps 10
+set hold_margin_ps 5
+
+# Routing and fill
+set route_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,33 @@
+# rdu_part stages from the clock tree on: views, paths and settings
+
+source [file dirname [info script]]/../common/flow.tcl
+source $project/flow/common/corners.tcl
+source $project/flow/rdu_part/settings.tcl
+set build $project/build/rdu_part
+set level_sdc $project/constraints/rdu_part.func.sdc
+
+proc open_stage {odb} {
+  global macros
+  read_kit_corners $macros
+  read_db $odb
+}
+
+# Hardened blocks and the Liberty view that gives their insertion delay
+set block_views {}
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set sram_clock_early_ps 50
+
+# Repair after the tree and after global routing. Hold inside the block reads 4 to 6 ps worse
+# in flat timing than alone, so the block keeps that much over the specification's margin.
+set setup_margin_ps 10
+set hold_margin_ps 8
+
+# Routing
+set route_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
