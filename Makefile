@@ -69,7 +69,9 @@ route-part: grt-part
 
 # Last repairs on the routed database, with extracted parasitics
 eco-part: route-part
-	$(stage) $(part)/final.odb $(part)/routed.odb flow/common/eco.tcl $(part_late_inputs) -- \
+	$(stage) $(part)/routed.spef $(part)/routed.odb flow/common/extract.tcl $(part_late_inputs) -- \
+	  env LEVEL=rdu_part $(openroad) -log $(part)/extract.log flow/common/extract.tcl
+	$(stage) $(part)/final.odb $(part)/routed.odb $(part)/routed.spef flow/common/eco.tcl $(part_late_inputs) -- \
 	  env LEVEL=rdu_part $(openroad) -log $(part)/eco.log flow/common/eco.tcl
 
 outputs-part: eco-part
@@ -188,6 +190,15 @@ ir-map-bad:
 	@if $(PYTHON) scripts/ir_map.py --top tests/cases/ir_map_over/top --part tests/cases/ir_map_over/part \
 	    --out build/checks/ir_map_over >build/checks/ir_map_bad.log; then echo "ir_map passed 3.2%"; exit 1; fi
 	@grep -q "MISS: VDD worst 22.500 mV" build/checks/ir_map_bad.log
+
+# Flat timing of the assembled block at both corners, from each level's sign-off extraction and
+# netlist, and its failing cases
+.PHONY: flat-timing flat-timing-bad
+flat-timing: kit-libs
+	scripts/flat_timing.sh --out build/flat/signoff
+
+flat-timing-bad: kit-libs
+	scripts/flat_timing_test.sh
 
 # Protocol models, run outside CI
 .PHONY: model
