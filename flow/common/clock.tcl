@@ -125,6 +125,43 @@ proc attach_clock_pins {detached clock skip early_by_master} {
   }
 }
 
+# A hardened block's clock pin gets a buffer of its own beside the pin, fed from the clock's
+# port net. Hung on the register tree, the block's pin sat on one far net whose wire put its
+# registers about 200 ps behind the level's own, and hold repair then ran out of buffers. The
+# long wires from the port are buffered afterwards by repair_clock_nets.
+proc feed_block_clocks {detached clock buffer_name} {
+  set port_net [[[block] findBTerm $clock] getNet]
+  set master [[ord::get_db] findMaster $buffer_name]
+  foreach entry $detached {
+    lassign $entry inst_name pin_name old_net
+    set inst [[block] findInst $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    lassign [$iterm getAvgXY] found x y
+
+    # Beside the pin, just outside the block's edge that carries it
+    set box [$inst getBBox]
+    set buffer_y [expr {abs($y - [$box yMax]) < abs($y - [$box yMin]) ? [$box yMax] + [dbu 1.0] : [$box yMin] - [dbu 1.5]}]
+    set name [string map {/ _ . _ [ _ ] _} $inst_name]_clock_feed
+    set buffer [odb::dbInst_create [block] $master $name]
+    $buffer setLocation $x $buffer_y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create [block] ${name}_net]
+    $net setSigType CLOCK
+    foreach buffer_iterm [$buffer getITerms] {
+      set type [[$buffer_iterm getMTerm] getSigType]
+      if {$type eq "POWER" || $type eq "GROUND"} continue
+      if {[$buffer_iterm isInputSignal]} {
+        $buffer_iterm connect $port_net
+      } elseif {[$buffer_iterm isOutputSignal]} {
+        $buffer_iterm connect $net
+      }
+    }
+    $iterm connect $net
+    puts [format "Clock tree: %s/%s fed by %s at (%.1f, %.1f) from %s" $inst_name $pin_name $name \
+      [um $x] [um $buffer_y] [$port_net getName]]
+  }
+}
+
 # Insertion delay and skew of each clock at each corner: registers, then every macro clock pin
 proc report_clock_tree {file skip} {
   set out [open $file w]

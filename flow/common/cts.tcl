@@ -31,10 +31,25 @@ set early_by_master {}
 foreach master $macros {
   dict set early_by_master $master $sram_clock_early_ps
 }
-foreach {master lib_file} $block_views {
-  dict set early_by_master $master [liberty_insertion_ps $lib_file]
+set sram_pins {}
+set block_pins {}
+foreach entry $macro_clock_pins {
+  set master [[[[block] findInst [lindex $entry 0]] getMaster] getName]
+  if {[dict exists $block_views $master]} {
+    lappend block_pins $entry
+  } else {
+    lappend sram_pins $entry
+  }
 }
-attach_clock_pins $macro_clock_pins clk $macro_masters $early_by_master
+attach_clock_pins $sram_pins clk $macro_masters $early_by_master
+if {[llength $block_pins]} {
+  feed_block_clocks $block_pins clk $clock_root_buffer
+  estimate_parasitics -placement
+  repair_clock_nets
+  foreach {master lib_file} $block_views {
+    puts [format "Clock tree: %s insertion delay %.1f ps from its view" $master [liberty_insertion_ps $lib_file]]
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -13,17 +13,9 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 file mkdir $build/reports
 
-proc extract_and_read {spef} {
-  global platform_dir
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/routed.spef
 }
-
-extract_and_read $build/eco_before.spef
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "ECO: extracted setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
@@ -33,24 +25,57 @@ report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_be
 set electrical [sta::max_slew_violation_count]
 if {$setup_before < 0 || $hold_before < 0 || $electrical > 0} {
   remove_fillers
+  set placed_before {}
+  foreach inst [[block] getInsts] {
+    dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
   global_route -start_incremental
   repair_design
   repair_timing -setup -skip_pin_swap
   hold_repair 2 5
   detailed_placement
+
+  # The detailed router keeps a net's old wires, so the nets of every new, resized or moved
+  # cell lose theirs and are routed again
+  set touched {}
+  foreach inst [[block] getInsts] {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $placed_before [$inst getName]] && [dict get $placed_before [$inst getName]] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO: [dict size $touched] nets to route again"
   global_route -end_incremental
   detailed_route -output_drc $build/reports/eco_drc.rpt \
     -droute_end_iter 64 -verbose 1
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
-  extract_and_read $build/eco_after.spef
+  check_supplies {VDD VSS}
+  save_stage $build/final.odb
+
+  # Timing after the round, extracted once the database is saved
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/eco.spef
+  }
 } else {
   puts "ECO: nothing to repair"
+  check_supplies {VDD VSS}
+  save_stage $build/final.odb
 }
 
 puts [format "ECO: setup WNS %.1f -> %.1f ps, hold WNS %.1f -> %.1f ps" \
   $setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]] \
   $hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-check_supplies {VDD VSS}
-save_stage $build/final.odb

@@ -104,7 +104,9 @@ route-top: grt-top
 	  env LEVEL=iris_rdu $(top_openroad) -log $(top)/route.log flow/common/detail_route.tcl
 
 eco-top: route-top
-	$(top_stage) $(top)/final.odb $(top)/routed.odb flow/common/eco.tcl $(top_late_tcl) -- \
+	$(top_stage) $(top)/routed.spef $(top)/routed.odb flow/common/extract.tcl $(top_late_tcl) -- \
+	  env LEVEL=iris_rdu $(top_openroad) -log $(top)/extract.log flow/common/extract.tcl
+	$(top_stage) $(top)/final.odb $(top)/routed.odb $(top)/routed.spef flow/common/eco.tcl $(top_late_tcl) -- \
 	  env LEVEL=iris_rdu $(top_openroad) -log $(top)/eco.log flow/common/eco.tcl
 
 outputs-top: eco-top
