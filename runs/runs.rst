@@ -3,10 +3,12 @@ Runs
 
 One row per run that decided something. Stage is the last stage reached.
 Slack is at the slow corner (SS, 0.63 V, 100 C, 5% OCV, 35 ps setup
-uncertainty) with ideal clocks and wires estimated from placement, so it is an
-estimate until routing. Hold, overflow and DRC count stay empty until clock
-trees and routing run. Area is the placed standard-cell area, macros left out.
-Cell counts are from synthesis (flow/common/synth_cells.py).
+uncertainty), with ideal clocks and wires estimated from placement up to P5
+and T3, and with the built clock tree and wires estimated from global routes
+(P6) or placement (T4) after that, so every figure is an estimate until
+extraction. Hold is at the fast corner. Area is the placed standard-cell
+area, macros left out. Cell counts are from synthesis
+(flow/common/synth_cells.py) unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -119,6 +121,30 @@ Cell counts are from synthesis (flow/common/synth_cells.py).
      -
      - 6,516
      - :doc:`top_placement`
+   * - P6
+     - rdu_part
+     - 06f7fa6 (flow to hand-off)
+     - detailed route, unfinished
+     - 42,309 placed after repair
+     - +10.1 (global route)
+     - 0
+     - +8.0 (global route)
+     - 0
+     - 20,480 after iteration 0
+     - 56% core, plus 6.1% of hold buffers
+     - :doc:`partition_route`
+   * - T4
+     - iris_rdu
+     - 510444f (views of P6's clock tree)
+     - global route, overflow
+     - 35,735 (10,036), and 12,237 hold buffers
+     - -136.6 (clock tree)
+     - -7,367
+     - +3.3
+     - stopped at extra iteration 22 of 50
+     -
+     -
+     - :doc:`top_route`
 
 Continuous integration
 ----------------------

@@ -13,12 +13,9 @@ proc kit_liberty_files {process} {
   return $files
 }
 
-# The SRAMs have a typical view only, which serves both corners under the SDC's derates. blocks
-# maps a hardened block's name to its Liberty view of each corner.
-proc read_kit_corners {macros {blocks {}}} {
-  global project platform_dir
-  source $platform_dir/liberty_suppressions.tcl
-
+# Technology, the three Vts' cells and the SRAMs
+proc read_kit_lefs {macros} {
+  global platform_dir
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   foreach vt {L R SL} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -26,6 +23,14 @@ proc read_kit_corners {macros {blocks {}}} {
   foreach macro $macros {
     read_lef $platform_dir/lef/$macro.lef
   }
+}
+
+# The SRAMs have a typical view only, which serves both corners under the SDC's derates. blocks
+# maps a hardened block's name to its Liberty view of each corner.
+proc read_kit_corners {macros {blocks {}}} {
+  global project platform_dir
+  source $platform_dir/liberty_suppressions.tcl
+  read_kit_lefs $macros
 
   define_corners slow fast
   foreach {corner process} {slow SS fast FF} {
@@ -48,4 +53,17 @@ proc hold_repair {margin_ps buffer_percent} {
   unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
   repair_timing -hold -hold_margin $margin_ps -max_buffer_percent $buffer_percent
   set_flow_dont_use
+}
+
+# Timing report of a stage at both corners, and its summary line
+proc report_stage_timing {report label {paths 5}} {
+  report_worst_slack -max > $report
+  report_worst_slack -min >> $report
+  report_tns >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_checks -path_delay max -scenes slow -group_path_count $paths -fields {fanout cap slew} -digits 1 >> $report
+  report_checks -path_delay min -scenes fast -group_path_count $paths -digits 1 >> $report
+  puts [format "%s: setup WNS %.1f ps, hold WNS %.1f ps, setup TNS %.1f ps" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 }

@@ -70,14 +70,5 @@ check_supplies {VDD VSS}
 estimate_parasitics -placement
 file mkdir $build/reports
 report_clock_tree $build/reports/cts_clock_tree.txt $macro_masters
-set report $build/reports/cts_timing.rpt
-report_worst_slack -max > $report
-report_worst_slack -min >> $report
-report_tns >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report
-report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 >> $report
-puts [format "Clock tree: setup WNS %.1f ps, hold WNS %.1f ps, setup TNS %.1f ps" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-  [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+report_stage_timing $build/reports/cts_timing.rpt "Clock tree"
 save_stage $build/cts.odb

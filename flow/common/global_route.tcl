@@ -26,15 +26,6 @@ hold_repair $hold_margin_ps 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
 estimate_parasitics -global_routing
-set report $build/reports/grt_timing.rpt
-report_worst_slack -max > $report
-report_worst_slack -min >> $report
-report_tns >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report
-report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 >> $report
-puts [format "Global route: setup WNS %.1f ps, hold WNS %.1f ps, setup TNS %.1f ps after repair" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-  [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+report_stage_timing $build/reports/grt_timing.rpt "Global route"
 save_stage $build/grt.odb
 

@@ -27,16 +27,7 @@ foreach corner {slow fast} {
 }
 
 # Timing from the extracted parasitics
-set report $build/reports/final_timing.rpt
-report_worst_slack -max > $report
-report_worst_slack -min >> $report
-report_tns >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} -digits 1 >> $report
-report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 >> $report
-puts [format "Final: setup WNS %.1f ps, hold WNS %.1f ps, setup TNS %.1f ps" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-  [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+report_stage_timing $build/reports/final_timing.rpt "Final" 10
 
 # Constraints for integration, with the port budgets resolved against this tree: the functional
 # mode, then scan shift, which sign-off reads on top of the functional file

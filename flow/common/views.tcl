@@ -8,13 +8,7 @@ set out_dir $build/handoff
 file mkdir $out_dir
 
 source $platform_dir/liberty_suppressions.tcl
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro $macros {
-  read_lef $platform_dir/lef/$macro.lef
-}
+read_kit_lefs $macros
 foreach lib [kit_liberty_files [dict get {slow SS typical TT fast FF} $corner]] {
   read_liberty $lib
 }

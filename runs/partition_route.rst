@@ -1,0 +1,99 @@
+Partition clock tree and routing
+================================
+
+Run P6: ``make route-part`` at 8 threads from the placed database of P5, with
+the scripts of commit 06f7fa6. Timing is at the slow corner for setup and the
+fast corner for hold, both corners loaded in each session.
+
+Clock tree
+----------
+
+The SRAM clock pins are held back while the tree is built, then hung on the
+tree net whose driver switches about 50 ps before the registers' mean and lies
+nearest to the pin. The first run stopped in hold repair::
+
+  [INFO RSZ-0046] Found 6533 endpoints with hold violations.
+  final |  1 |  7295 |  0 |  +6.0% | -30.720 | -5389.032 | u_mc_link.land_data[63]$_DFF_P_/D
+  [ERROR RSZ-0060] Max buffer count reached.
+
+Two kinds of path needed the buffers. Every input port has a minimum input
+delay of 0 from the mean clock arrival, so a port that feeds a flop directly
+misses hold by the capture flop's lateness plus uncertainty and margin
+(``mc_rd_data[1]`` to ``u_mc_link.land_data[1]``, -43.8 ps). Scan data paths
+from a flop on a gated branch to one on the free branch miss by the skew
+between the branches (``u_attach.waiter_address[6]`` to a ``SI`` pin,
+-33.3 ps). Both are real at sign-off, the first in the functional mode and
+the second in scan shift. We let hold repair use the kit's delay cells
+(``HB1xp67`` to ``HB4xp67``, which the platform's list bars with the other
+``*xp*`` cells), cut the hold margin from 15 to 8 ps (flat timing reads 4 to
+6 ps worse than the block alone), and raised the buffer limit to 40%.
+``-balance_levels`` gave the same tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - register latency, min / mean / max ps (9,577 sinks)
+     - 236.6 / 263.6 / 291.9
+     - 139.1 / 157.0 / 176.7
+   * - skew, ps
+     - 55.3
+     - 37.6
+   * - ``u_burst_list`` SRAM clock, ps
+     - 212.7 (51 early)
+     - 128.6
+   * - ``u_waiter_list`` SRAM clock, ps
+     - 229.4 (34 early)
+     - 147.1
+   * - ``u_column_map`` SRAM clock, ps
+     - 249.9 (14 early)
+     - 161.4
+
+The column map's SRAM got only 14 ps of the planned 50, because the nearest
+net in the window was driven from 49.5 um away. Repair then added 7,388 hold
+buffers (+6.1% of cell area) and left setup at +11.0 ps and hold at +8.0 ps,
+which is the margin. This is the hold-buffer count that design review R10
+asked for: about four times its estimate of 1,900, because the scan paths and
+the port paths were not in that estimate.
+
+Global route
+------------
+
+No overflow, 30.9% of the derated resources used, 375,290 um of wire. Setup
+read -17.2 ps on the routed estimates and +10.1 ps after repair, which added
+63 hold buffers; hold stayed at +8.0 ps.
+
+Detailed route
+--------------
+
+The first start stopped at once on a deprecated option::
+
+  [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+
+The second converges slowly. At 8 threads and 20 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Markers after it
+     - Minutes
+   * - 0
+     - 20,480
+     - 30
+   * - 1
+     - 4,236
+     - 50
+   * - 2
+     - 3,355
+     - 46
+   * - 3
+     - about 1,600 at 70%
+     -
+
+The markers are spread over the whole block (they rose evenly through
+iteration 0), which points at density rather than one hot spot: the hold
+buffers took the core from 56% to about 62%. The router's marker report is
+written only at its end, so their rules were not read.

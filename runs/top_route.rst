@@ -1,0 +1,76 @@
+Top clock tree and global route
+===============================
+
+Run T4: ``make cts-top`` and ``make grt-top`` at 6 threads, beside the
+partition's detailed route, on partition views written from the partition's
+clock-tree database (``make abstract-cts-part``, ``PART_ABSTRACT_DIR`` set to
+``build/iris_rdu/abstract_cts``). Those views give an insertion delay of
+266.7 ps at the slow corner and a clock pin of 16.8 fF. The routed
+partition's hand-off views were not ready in time, so every top figure here
+rests on them and is an estimate.
+
+Clock tree
+----------
+
+The first attempts read views of the placed partition, whose clock pin still
+carried the whole unbuilt clock net (2.35 pF, 384 ps). Two faults showed:
+
+- With the partitions left to the tree builder, it balanced the top's
+  registers against that insertion delay and inserted 3,882 delay buffers.
+  The registers' clock then arrived between 5.9 and 9.6 ns. The partitions'
+  clock pins are now held back from the builder with the SRAMs'.
+- Hung on the register tree after the build, all four partition pins chose
+  the one net in the latency window, up to 325 um away. Hold repair then ran
+  out of buffers at 20,189 (``RSZ-0060``). Each partition pin now gets a
+  buffer of its own beside it, fed from the port net, and
+  ``repair_clock_nets`` buffers the long root wire (five buffers).
+
+With both fixes the tree stage completed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - ``clk`` register latency, min / mean / max ps
+     - 351.2 / 411.8 / 549.0
+     - 217.5 / 260.7 / 334.0
+   * - ``clk`` skew between the top's registers, ps
+     - 197.8
+     - 116.5
+   * - partition clock pins, ps (target 145)
+     - 99.2 to 160.8
+     - 66.8 to 116.8
+   * - ``reg_clk`` skew, ps
+     - 2.5
+     - 2.2
+
+Repair added 12,237 hold buffers and left setup at -136.6 ps (TNS
+-7,367 ps), hold at +3.3 ps against a 5 ps margin. The worst path runs from
+``u_part3/scan_out[0]`` across the die to ``scan_out[0]`` on the west edge
+through six buffers, against the 600 ps output budget that the specification
+gives scan pins in the functional mode. Slew misses remain on a few nets
+(worst 2,421 ps against 320 ps).
+
+Global route
+------------
+
+Global routing overflowed. After 30 minutes it was at extra iteration 22 of
+50 and was stopped, since detailed routing would not start from it. A second
+run with ``-allow_congestion`` and three extra iterations gives the
+congestion report ``build/iris_rdu/reports/congestion_probe.rpt``.
+
+Next work
+---------
+
+- The top's tree: 198 ps of skew between gated and free branches is what
+  drives the 12,237 hold buffers, which fill the band. Balance the gated
+  branches (or build the trunk by hand) before any other change.
+- Scan stitch order: end each top chain in the partition nearest its
+  ``scan_out`` pin, so that no chain crosses the die on its way out.
+- Band height: at 73% before hold repair, the band has no room for the hold
+  buffers that the port budgets need. Size it at the first global route
+  without overflow.
+- Partition clock feed: the feed buffers' latency spreads over 62 ps between
+  partitions. A small H-tree from the port to the four feeds would even it.
