@@ -149,10 +149,14 @@ area, macros left out. Cell counts are from synthesis
 Continuous integration
 ----------------------
 
-``bash .ci/run`` on a clean clone of commit 061b862, with an empty build
-folder, passed all seven steps in about 21 minutes while other runs shared the
-machine: the function checks and mutants of ``rdu_part`` (444 s, mutants open
-at 24 of 30) and of ``iris_rdu`` (1,213 s, mutants 28 of 30 and 15 of 20), the
-partition flow through placement with the floorplan check (379 s), the
-partition views (58 s), the early sign-off of the placed partition (66 s), the
-top's synthesis (75 s) and the early sign-off of its netlist (75 s).
+``bash .ci/run`` on a clean clone of commit 510444f, with an empty build
+folder and an empty HOME, passed all eight steps in about 24 minutes while the
+partition's detailed route ran beside it: the function checks, mutants and
+coverage of ``rdu_part`` (590 s) and of ``iris_rdu`` (1,434 s), the partition
+flow through placement with the floorplan check (528 s), the partition views
+(81 s), the early sign-off of the placed partition (103 s), the top's
+synthesis (111 s) and the early sign-off of its netlist (112 s), and the
+four-state simulation with its failing case (154 s).
+
+The previous record, on commit 061b862 with seven steps, took about 21
+minutes.

@@ -58,8 +58,22 @@ Global route
 
 Global routing overflowed. After 30 minutes it was at extra iteration 22 of
 50 and was stopped, since detailed routing would not start from it. A second
-run with ``-allow_congestion`` and three extra iterations gives the
-congestion report ``build/iris_rdu/reports/congestion_probe.rpt``.
+run with ``-allow_congestion`` and three extra iterations (a probe outside the
+flow, 30 minutes) ended so::
+
+  Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+  M2        942460   284989      30.24%      30 /  1 / 42935
+  M3       1219276   322346      26.44%       1 / 18 / 25101
+  M4        949309   284172      29.93%      17 /  1 / 23682
+  M5        934925   176589      18.89%       1 /  9 / 7301
+  M6        646941   178464      27.59%      12 /  1 / 15762
+  M7        559728    56966      10.18%       1 /  6 / 988
+  Total    5252639  1303526      24.82%      62 / 36 / 115769
+
+A quarter of the resources is used, so the overflow is local: the top's
+logic, its repair buffers and the 12,237 hold buffers sit in the band and in
+the 9.94 um channels between the partitions, where M1 to M6 are open only
+between the partitions' blockages.
 
 Next work
 ---------
