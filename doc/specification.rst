@@ -411,6 +411,12 @@ register port. Every crossing between the two goes through the handshake of
 ``rdu_reg_port`` with two-flop synchronizers (``rdu_sync``). In scan shift both
 clocks run at 100 MHz.
 
+The flow holds the SRAM and partition clock pins back while the tree
+builder balances the registers and clock gates, and connects them afterwards.
+Each partition pin gets a buffer of its own beside it, fed from the ``clk``
+port net, because the builder balanced the whole top against a partition's
+insertion delay when it saw the pins (run T4 in *Runs*).
+
 The SRAM clock pins hang on the tree about 50 ps earlier than the registers
 around them. This covers most of the SRAMs' input hold. The read path can
 afford it, because the SRAM output is registered in the macro (218 ps

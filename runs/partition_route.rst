@@ -61,6 +61,13 @@ the port paths were not in that estimate.
 Global route
 ------------
 
+.. image:: rdu_part_grt.png
+
+The picture is the global-route database drawn by
+``flow/common/picture.tcl`` at 0.3 um a pixel and reduced to 400 pixels and
+64 colours with ImageMagick's ``convert``. The SRAMs sit at the west and east
+edges and the hold buffers fill the rows in front of their pins.
+
 No overflow, 30.9% of the derated resources used, 375,290 um of wire. Setup
 read -17.2 ps on the routed estimates and +10.1 ps after repair, which added
 63 hold buffers; hold stayed at +8.0 ps.
@@ -90,10 +97,23 @@ The second converges slowly. At 8 threads and 20 GB:
      - 3,355
      - 46
    * - 3
-     - about 1,600 at 70%
-     -
+     - 180
+     - 34
+   * - 4
+     - 47
+     - 26
 
-The markers are spread over the whole block (they rose evenly through
+The markers were spread over the whole block (they rose evenly through
 iteration 0), which points at density rather than one hot spot: the hold
 buffers took the core from 56% to about 62%. The router's marker report is
-written only at its end, so their rules were not read.
+written only at its end, so their rules were not read. The route was still
+running when this record was written (iteration 5 from 47 markers), so the
+partition has no routed database, GDS, hand-off views or whole sign-off run
+from this pass. The next pass should write the marker report every few
+iterations (``-drc_report_iter_step``) and start with fewer hold buffers.
+
+The clock-tree and global-route scripts were refactored after P6 ran them
+(clock feed of hardened blocks, report procedures), without a change for
+the partition. The partition's clock-tree database on disk was also rewritten
+once at 4 threads while the route ran. A clean ``make signoff`` therefore
+rebuilds the partition from its clock tree.
