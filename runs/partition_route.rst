@@ -105,12 +105,15 @@ The second converges slowly. At 8 threads and 20 GB:
    * - 5
      - 9
      - 15
+   * - 6
+     - 6
+     - 10
 
 The markers were spread over the whole block (they rose evenly through
 iteration 0), which points at density rather than one hot spot: the hold
 buffers took the core from 56% to about 62%. The router's marker report is
 written only at its end, so their rules were not read. The route was still
-running when this record was written (iteration 6 from 9 markers), so the
+running when this record was written (iteration 7 from 6 markers), so the
 partition has no routed database, GDS, hand-off views or whole sign-off run
 from this pass. The next pass should write the marker report every few
 iterations (``-drc_report_iter_step``) and start with fewer hold buffers.

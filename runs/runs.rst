@@ -130,7 +130,7 @@ area, macros left out. Cell counts are from synthesis
      - 0
      - +8.0 (global route)
      - 0
-     - 9 after iteration 5 (20,480 after 0)
+     - 6 after iteration 6 (20,480 after 0)
      - 56% core, plus 6.1% of hold buffers
      - :doc:`partition_route`
    * - T4

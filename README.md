@@ -4,7 +4,7 @@ Iris-RDU is the read-deduplication and reorder unit of an HBM3 controller, in AS
 
 ![iris_rdu after global placement](runs/iris_rdu_placed.png)
 
-The design is **not signed off**. The RTL is frozen (see below). The first full pass took the partition through clock tree and global route into a detailed route that had not finished (9 markers left), and the top through its clock tree to a global route that overflowed. No whole `signoff run` has completed on either level, and there is no GDS yet.
+The design is **not signed off**. The RTL is frozen (see below). The first full pass took the partition through clock tree and global route into a detailed route that had not finished (6 markers left), and the top through its clock tree to a global route that overflowed. No whole `signoff run` has completed on either level, and there is no GDS yet.
 
 ## Targets and results
 
@@ -21,7 +21,7 @@ Each figure names the run that made it; runs P1 to P6 and T1 to T4, each with it
 | partition utilization, outline | 56%, 4:3 | 55.9% of a 142.56 x 106.92 um core, die 144.72 x 109.08 um | P5 |
 | channels between partitions | at most 10 um | 9.94 um | T4 (check-channels) |
 | partition setup and hold, after global route | slack not negative | setup +10.1 ps (slow), hold +8.0 ps (fast), estimated wires | P6 |
-| partition routing | no overflow, no DRC marker | overflow 0; 9 router markers after iteration 5, route unfinished | P6 |
+| partition routing | no overflow, no DRC marker | overflow 0; 6 router markers after iteration 6, route unfinished | P6 |
 | top setup and hold, after the clock tree | slack not negative | setup -136.6 ps, hold +3.3 ps, estimated wires | T4 |
 | top routing | no overflow | overflow; global route stopped | T4 |
 | top clock skew between its registers | | 197.8 ps slow, 116.5 ps fast | T4 |
@@ -38,7 +38,7 @@ Each figure names the run that made it; runs P1 to P6 and T1 to T4, each with it
 Closed: the specification and interface (doc/), the protocol models (`make model`: no error), the RTL of both levels (frozen), the self-checking testbench with 90% coverage and the mutant bars met at both levels, constraints for the `func` and `shift` modes, the flow scripts of both levels from synthesis to hand-off views (clock tree, global route, detailed route, ECO, outputs, GDS, timing views one corner a session), and the project's own checks, each seen to fail on its bad case: floorplan and scan targets, four-state simulation, scan shift, flat timing, SLVT share, channel width, SRAM power and the assembled IR map.
 
 Open, and the next work:
-- the partition's detailed route converges slowly (20,480 markers after iteration 0, 9 after iteration 5, at 15 to 50 minutes an iteration); its ECO, GDS, hand-off views and whole sign-off follow it;
+- the partition's detailed route converges slowly (20,480 markers after iteration 0, 6 after iteration 6, at 10 to 50 minutes an iteration); its ECO, GDS, hand-off views and whole sign-off follow it;
 - the top's clock tree has 198 ps of skew between gated and free branches, which costs 12,237 hold buffers, and its global route overflows in the band (runs/top_route.rst);
 - the top's scan chains end in the partition farthest from `scan_out`, which misses the functional-mode output budget by 137 ps;
 - IR drop, power, DRC, LVS and the whole `signoff run` of both levels have not run, so signoff/pending lists no sign-off item yet;
