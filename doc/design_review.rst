@@ -287,3 +287,66 @@ specification alone.
      - minor
      - The outcome is stated in *Interface*. Recovery is by ``rst_n``.
      - test=linkerr
+
+Review of the top's scan order
+------------------------------
+
+The top's main chains were changed to pass the four partitions first and end
+in the top's own flops near the scan ports (section Scan of the
+specification), after run T4 missed functional setup on the path from
+``u_part3`` across the die to ``scan_out``. The change was reviewed from the
+requirements and the changed specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - U1
+     - A main chain now ends on the westernmost main-domain flop of its
+       group, and the register port's synchronizer first stages sit on the
+       west edge. If one of them ends a chain, ``scan_out`` carries an
+       unsynchronized value and the crossings check fails.
+     - major
+     - The stitching script moves a synchronizer first stage at the end of
+       any chain, not only chain 8, to the front of its chain.
+     - stitch-time chain check; sign-off's crossings on the top
+   * - U2
+     - ``scan_in[k]`` now reaches ``u_part0`` through the top's buffers. With
+       600 ps outside the top and 444 ps that the partition may use inside
+       its scan pins, about 32 ps remain for the top's route of about
+       115 um, and the specification gives the scan ports no functional
+       budget row.
+     - minor
+     - Open. The real path is timed by the top's sign-off and by flat timing.
+       The budget split and the table row are still to be written.
+     - top sign-off (slack, func), flat timing
+   * - U3
+     - The last flop of each chain now drives ``scan_out`` over a short
+       path, far from the clock root, with a minimum output delay of 0.
+     - minor
+     - Hold repair and sign-off's output hold and port-skew checks cover it.
+     - top sign-off (slack, clocks)
+   * - U4
+     - Chip integration and the tester get no chain description: chain
+       count, clocks, order and lengths.
+     - minor
+     - Open. A chain list is to be written with the hand-off views.
+     - none yet
+   * - U5
+     - Nothing checks where the chain ends land after placement, and CI does
+       not build the top's chains.
+     - minor
+     - Open for CI. The stitch-time check, the scan shift simulation and
+       sign-off's port timing cover it in ``make signoff``.
+     - scan shift simulation on the routed netlists
+   * - U6
+     - Chain 7 of the partition is one flop longer, so the top's chains
+       differ by up to five flops.
+     - minor
+     - No change. Shift time grows by less than 0.1%.
+     - none

@@ -504,8 +504,10 @@ then the scan ports stand in the RTL with their outputs tied low.
      - 1,197 or 1,198 (run P5)
    * - top 0 to 7
      - ``clk``
-     - chain k of the top's own main-domain flops, then chain k of
-       ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3``
+     - chain k of ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3``,
+       then chain k of the top's own main-domain flops, taken from east to
+       west in one of eight horizontal strips of the band, so that the chain
+       leaves the top from a flop near its ``scan_out`` pin on the west edge
      - about 6,000 (estimate)
    * - top 8
      - ``reg_clk``

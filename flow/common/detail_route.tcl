@@ -6,9 +6,11 @@ open_stage $build/grt.odb
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 file mkdir $build/reports
 
-# Detailed route, with the thread count the session was given
-detailed_route -output_drc $build/reports/route_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+# Detailed route, with the thread count the session was given. The last iteration is a setting of
+# the level; markers left after it are listed by the route report and by sign-off's drc. A marker
+# report is written after every iteration, to show where the router struggles.
+detailed_route -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter $route_end_iteration -verbose 1
 
 # Fill
 filler_placement $fill_cells

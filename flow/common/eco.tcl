@@ -55,8 +55,10 @@ if {$setup_before < 0 || $hold_before < 0 || $electrical > 0} {
   }
   puts "ECO: [dict size $touched] nets to route again"
   global_route -end_incremental
+  # Markers that the main route left are worked on again here, at up to 20 minutes an iteration
+  # on the partition, so the round stops after three iterations
   detailed_route -output_drc $build/reports/eco_drc.rpt \
-    -droute_end_iter 64 -verbose 1
+    -droute_end_iter 3 -verbose 1
   filler_placement $fill_cells
   global_connect
   check_placement -verbose

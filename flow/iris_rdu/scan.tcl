@@ -1,5 +1,6 @@
-# iris_rdu scan insertion: top chains 0 to 7 run through the top's own main-domain segment and
-# then chain k of u_part0 to u_part3; chain 8 holds the reg_clk flops
+# iris_rdu scan insertion: top chains 0 to 7 run through chain k of u_part0 to u_part3 and then
+# through the top's own main-domain segment, from east to west, so that each chain leaves the
+# top from a flop near its scan_out pin on the west edge; chain 8 holds the reg_clk flops
 
 source [file dirname [info script]]/setup.tcl
 source $project/flow/common/scan.tcl
@@ -61,42 +62,114 @@ global_placement -density 0.6 -overflow 0.3
 
 set site [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_L] getSite]
 set lane_width [expr {[[block] getDbUnitsPerMicron] * 10 * [um [$site getHeight]]}]
-set chains [scan_order $main_flops 8 $lane_width]
 
-# Chain 8 must not end on a synchronizer's first stage, because its output port would then
-# carry a crossing. Such a flop moves to the front of the chain.
-set register_chain [lindex [scan_order $register_flops 1 $lane_width] 0]
-while {[string match *stage_first* [[lindex $register_chain end] getName]]} {
-  set register_chain [linsert [lrange $register_chain 0 end-1] 0 [lindex $register_chain end]]
+# The top's segment of each main chain holds whole groups of flops that share a clock gate and
+# a 40 um slice of the band, so that most hops stay on one branch of the tree. Run T4 stitched
+# by location alone and needed 3,822 hold buffers on scan inputs, since neighbours sat on
+# branches that the tree balanced only coarsely. The groups are dealt to the chains largest
+# first, and each chain takes its groups from east to west: it starts near u_part3, where the
+# partitions' part of the chain ends, and ends near the scan ports on the west edge. Run T4
+# ended the chains in u_part3, whose scan_out crossed the die to its port.
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
 }
-lappend chains $register_chain
+
+proc scan_order_grouped {flops chains slice lane} {
+  set groups {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    dict lappend groups [list [clock_gate_of $inst] [expr {$x / $slice}]] [list $x $y $inst]
+  }
+  set sized [lsort -integer -decreasing -index 1 [lmap {key members} $groups {list $key [llength $members]}]]
+  set counts [lrepeat $chains 0]
+  set dealt [lrepeat $chains {}]
+  foreach entry $sized {
+    lassign $entry key size
+    set members [dict get $groups $key]
+    set smallest [lsearch -exact $counts [tcl::mathfunc::min {*}$counts]]
+    set x_sum 0
+    foreach member $members {
+      incr x_sum [lindex $member 0]
+    }
+    lset dealt $smallest [linsert [lindex $dealt $smallest] end [list [expr {$x_sum / $size}] $members]]
+    lset counts $smallest [expr {[lindex $counts $smallest] + $size}]
+  }
+
+  # Within a group, lanes across the band, taken alternately east and west
+  set ordered {}
+  foreach chain_groups $dealt {
+    set order {}
+    foreach group [lsort -integer -decreasing -index 0 $chain_groups] {
+      set by_lane {}
+      foreach member [lindex $group 1] {
+        dict lappend by_lane [expr {[lindex $member 1] / $lane}] $member
+      }
+      set turn 0
+      foreach lane_index [lsort -integer -decreasing [dict keys $by_lane]] {
+        set lane_members [lsort -integer -index 0 [dict get $by_lane $lane_index]]
+        if {$turn % 2 == 0} {
+          set lane_members [lreverse $lane_members]
+        }
+        lappend order {*}[lmap member $lane_members {lindex $member 2}]
+        incr turn
+      }
+    }
+    lappend ordered $order
+  }
+  puts "Scan: [dict size $groups] groups of flops, top segments of [join $counts { }] flops"
+  return $ordered
+}
+set dbu [[block] getDbUnitsPerMicron]
+set chains [scan_order_grouped $main_flops 8 [expr {40 * $dbu}] [expr {5 * $dbu}]]
+
+# No chain may end on a synchronizer's first stage, because its output port would then carry a
+# crossing. Such a flop moves to the front of its chain.
+lappend chains [lindex [scan_order $register_flops 1 $lane_width] 0]
+set chains [lmap chain $chains {
+  while {[string match *stage_first* [[lindex $chain end] getName]]} {
+    set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
+  }
+  set chain
+}]
 scan_stitch $chains scan_in scan_out
 
-# Each main chain continues from the top's segment into u_part0 and leaves u_part3 at the
-# chain's output port. The RTL already chains the partitions to each other.
+# Each main chain enters u_part0 from its input port, leaves u_part3 into the first flop of the
+# top's segment, and leaves the last flop of the segment at its output port (stitched above).
+# The RTL already chains the partitions to each other.
 set first_part [[block] findInst u_part0]
 set last_part [[block] findInst u_part3]
 for {set chain 0} {$chain < 8} {incr chain} {
-  set out_bterm [[block] findBTerm "scan_out\[$chain\]"]
-  set segment_end [$out_bterm getNet]
+  set in_net [[[block] findBTerm "scan_in\[$chain\]"] getNet]
+  set first_si [[lindex $chains $chain 0] findITerm SI]
+  $first_si disconnect
   set part_in [$first_part findITerm "scan_in\[$chain\]"]
+  set old_net [$part_in getNet]
   $part_in disconnect
-  $part_in connect $segment_end
+  $part_in connect $in_net
+  if {$old_net ne "NULL"} {
+    remove_orphan_drivers $old_net
+  }
 
   set part_out [$last_part findITerm "scan_out\[$chain\]"]
-  set chain_end [$part_out getNet]
-  if {$chain_end eq "NULL"} {
-    set chain_end [odb::dbNet_create [block] "scan_chain${chain}_out"]
-    $part_out connect $chain_end
+  set part_end [$part_out getNet]
+  if {$part_end eq "NULL"} {
+    set part_end [odb::dbNet_create [block] "scan_chain${chain}_parts_out"]
+    $part_out connect $part_end
   }
-  $out_bterm disconnect
-  $out_bterm connect $chain_end
+  $first_si connect $part_end
 }
 
-# Check each chain from its input port: flops SI to QN, then the partitions in order
+# Check each chain from its input port: the partitions in order, then flops SI to QN
 for {set chain 0} {$chain < 9} {incr chain} {
   set net [[[block] findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
+  set before_parts 0
   set parts {}
   while {1} {
     set next {}
@@ -107,6 +180,9 @@ for {set chain 0} {$chain < 9} {incr chain} {
         incr length
         set next [[$inst findITerm QN] getNet]
       } elseif {$pin eq "scan_in\[$chain\]" && [[$inst getMaster] getName] eq "rdu_part"} {
+        if {![llength $parts]} {
+          set before_parts $length
+        }
         lappend parts [$inst getName]
         set next [[$inst findITerm "scan_out\[$chain\]"] getNet]
       }
@@ -122,7 +198,10 @@ for {set chain 0} {$chain < 9} {incr chain} {
   if {$out_port ne "scan_out\[$chain\]"} {
     error "chain $chain ends on {$out_port}, not on scan_out\[$chain\]"
   }
-  puts "Scan: chain $chain, $length top flops, then [llength $parts] partitions"
+  if {$before_parts} {
+    error "chain $chain passes $before_parts top flops before the partitions"
+  }
+  puts "Scan: chain $chain, [llength $parts] partitions, then $length top flops"
 }
 
 foreach inst [[block] getInsts] {
