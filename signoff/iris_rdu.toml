@@ -7,6 +7,14 @@ synth = "build/iris_rdu/synth.v"
 odb = "build/iris_rdu/final.odb"
 gds = "build/iris_rdu/final.gds"
 
+# Scan is stitched after synthesis by the flow's own script, so the netlists are compared with
+# the enable low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after synthesis (specification, section Scan)"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/iris_rdu.func.sdc"]
@@ -14,6 +22,32 @@ sdc = ["constraints/iris_rdu.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/iris_rdu.func.sdc", "constraints/iris_rdu.shift.sdc"]
+
+# Crossings between clk and reg_clk, all in the register port (specification, section Clocks)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.config_ack", "u_reg_port.config_loaded", "u_reg_port.config_request", "u_reg_port.main_ready", "u_reg_port.read_ack", "u_reg_port.read_request"]
+reason = "request, acknowledge and status levels of the four-phase handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_data", "u_reg_port.read_select", "u_reg_port.config_hold"]
+reason = "held data of the handshakes: stable while the request or acknowledge level that enables its capture is up"
+
+# Raw reset pins into their reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.stage_first", "u_reg_reset_sync.stage_second"]
+modes = ["func"]
+reason = "reg_rst_n asserts asynchronously and is released through a two-flop synchronizer on reg_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_main_reset_sync.stage_first", "u_main_reset_sync.stage_second"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released through a two-flop synchronizer on clk"
 
 # The partition, hardened and placed four times, through its hand-off views. CI, which stops
 # at placement, passes -D part_views=build/iris_rdu/abstract for views of the placed partition.

@@ -7,6 +7,14 @@ synth = "build/rdu_part/synth.v"
 odb = "build/rdu_part/final.odb"
 gds = "build/rdu_part/final.gds"
 
+# Scan is stitched after synthesis by the flow's own script, so the netlists are compared with
+# the enable low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after synthesis (specification, section Scan)"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rdu_part.func.sdc"]
