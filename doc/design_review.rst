@@ -350,3 +350,79 @@ requirements and the changed specification alone.
      - minor
      - No change. Shift time grows by less than 0.1%.
      - none
+
+Changes reviewed and not kept
+-----------------------------
+
+Top signals on M8, between the grid's M8 straps, were tried in a global-route
+probe of run T5 (overflow 26,924 against 91,190). A review from the
+requirements and the changed specification found two faults, and the change
+was withdrawn:
+
+- The requirements keep the top's signals on M1 to M7, and the
+  specification's routing limit for the top is M7, so sign-off's routing
+  check fails on every signal wire on M8.
+- The kit's M8 spacing table asks 1.0 um from a wire next to the 1.6 um
+  straps over a parallel run of 1.8 um, so no horizontal signal fits in the
+  1.4 um gaps. A 10 um test wire in a gap gave two spacing markers in the
+  detailed router's check.
+
+The band grew instead (review V1 to V8 below).
+
+Review of the taller band
+-------------------------
+
+The top band grew from about 50 um to 80 um after the global routes of runs
+T4 and T5 overflowed in its middle. The change was reviewed from the
+requirements and the changed specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - V1
+     - The wire count at a vertical cut leaves out the crossbar's write buses
+       to the reorder SRAMs. At x = 300 um about 1,210 wires cross, against
+       about 1,060 at half the tracks of M4 and M6 in an 80 um band, and the
+       overflow of run T5 was mostly on M2 and M3, which no cut count covers.
+     - major
+     - Open. The global route of run T6 decides whether 80 um is enough.
+     - run T6, global route
+   * - V2
+     - At a placement density of 0.5 the logic no longer has to spread in an
+       80 um band, so it can pile up where the through wires run, as in
+       run T4.
+     - minor
+     - Open. Judged on the congestion map of run T6.
+     - run T6, global route
+   * - V3
+     - The committed feed points for sign-off were made from the old die, so
+       the IR check from a checkout reads sources where no M9 strap lies.
+     - major
+     - The feed points were generated again from the new die's bump map and
+       committed.
+     - ``make power-sources-top``; sign-off's ir on the top
+   * - V4
+     - No limit holds the top's outline, so its 18% growth after RTL freeze
+       is recorded nowhere but here.
+     - minor
+     - Recorded in the specification (Top outline) and in the run records.
+       No requirement bounds the top's area.
+     - none
+   * - V5
+     - The specification's power density (2.7 W/mm2 on the die of run T2)
+       averages over an area that is now mostly empty band. The partitions
+       and the middle of the band run at about 3.4 to 4 W/mm2.
+     - minor
+     - Open. Sign-off's ir check at each level judges the drop.
+     - sign-off ir, ``make ir-map``
+   * - V6
+     - The integration notes and the README still gave the old outline.
+     - minor
+     - Both give the new outline.
+     - none

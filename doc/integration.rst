@@ -2,9 +2,10 @@ Integration notes
 =================
 
 Iris-RDU is handed to chip integration as one hard block, ``iris_rdu``, with
-its four partitions already placed and routed inside it. The first placement
-of the top (run T2 in *Runs*) has a die of 632.9 x 167.1 um, and the final
-outline follows the partition's (see *Specification*, Floorplan).
+its four partitions already placed and routed inside it. The top's die is
+619.06 x 194.40 um (run T6 in *Runs*), with an 80 um band above the
+partitions, and it follows the partition's outline (see *Specification*,
+Floorplan).
 The chip sees the top's ports only. These notes cover what the chip team
 needs beyond *Interface*.
 

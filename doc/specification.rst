@@ -360,37 +360,39 @@ The four partitions sit in one row along the south edge, ``u_part0`` to
 ``u_part3`` from west to east, all in R0, with 10 um channels between them. A
 5 um strip below them holds the feed-through buffers of the controller ports,
 so the ``mcN_*`` pins sit directly under the south pins of ``u_partN`` at the
-same x. Above the partitions runs the top band, about 50 um high.
+same x. Above the partitions runs the top band, 80 um high.
 
 The return crossbar, the four reorder buffers (16 SRAMs in one row, pins
 facing their drain logic), the ingress units and the request switch sit in
 the middle of the band. Each partition's return link comes up at its north
 edge and runs horizontally to the middle. A vertical cut therefore crosses at
 most two return links of 265 wires and the request links, about 610 wires.
-M4 and M6 have 729 and 547 tracks in 35 um (pitches 0.048 and 0.064 um), so
-at half their tracks they carry about 640 wires there. The crossbar and
-reorder logic are packed densely in the middle, which is where the power grid
-must be densest.
+The band was first 50 um high, counted from M4 and M6 at half their tracks
+in 35 um (about 640 wires). That count left out the SRAM row, which blocks
+M1 to M4 over 28 um of the band's height, the M5 and M6 straps and the
+buffers. At a cut through an SRAM, M4 was free over only 7 um, which gave
+about 350 wires at half the tracks of M4 and M6, and the first global routes
+overflowed by about 91,000 in the middle of the band (runs T4 and T5). At
+80 um, M4 is free over 52 um at such a cut (1,080 tracks) and M6 over the
+whole band (1,250 tracks), about 1,100 wires at half their tracks. Signals
+stay on M1 to M7. The crossbar and reorder logic are packed densely in the
+middle, which is where the power grid must be densest.
 
-The top's die is set from the partition abstract that it reads. Run T2 read
-an abstract of 148.3 x 111.8 um, written before run P5, and the snapping of
-the partition places and the die edges to the placement grid takes off or adds
-a fraction of a micron.
+The top's die is set from the partition abstract that it reads, and the
+snapping of the partition places and the die edges to the placement grid
+takes off or adds a fraction of a micron.
 
-.. list-table:: Top outline (run T2)
+.. list-table:: Top outline (run T6)
    :header-rows: 1
 
    * - Item
      - Value
    * - width
-     - 5 + 4 x 148.3 + 3 x 10 + 5 = 633.2 um, 632.9 um on the grid
+     - 5 + 4 x 144.72 + 3 x 10 + 5 = 618.9 um, 619.06 um on the grid
    * - height
-     - 5 + 111.8 + 50 = 166.8 um, 167.1 um on the row grid
+     - 5 + 109.08 + 80 = 194.08 um, 194.40 um on the row grid
    * - area
-     - 105,773 um2
-
-With the 144.7 x 109.1 um die of run P5 the top would come to about
-619 x 164 um (estimate).
+     - 120,345 um2
 
 The client ports are on the north edge above the middle of the band, client 0
 to client 3 from west to east (1,408 pins, about 270 um at four M5 tracks).

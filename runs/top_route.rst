@@ -88,3 +88,78 @@ Next work
   without overflow.
 - Partition clock feed: the feed buffers' latency spreads over 62 ps between
   partitions. A small H-tree from the port to the four feeds would even it.
+
+Run T5: scan order, placement density and the first probes
+----------------------------------------------------------
+
+Run T5 (``make grt-top`` at 6 threads on the same partition views as T4)
+took three changes from T4's next work:
+
+- The top's main chains now pass the four partitions first and end in the
+  top's own flops near the scan ports. The top's segment of each chain holds
+  whole groups of flops that share a clock gate and a 40 um slice of the band
+  (391 groups, dealt into eight segments of 1,244 or 1,245 flops), taken from
+  east to west. The design review of this change (U1 to U6 in *Design
+  review*) found that a chain could now end on a synchronizer's first stage.
+  The stitching script now moves such a flop to the front of any chain.
+- The top's placement density went from 0.65 to 0.5, so that the logic
+  spreads along the band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T4
+     - T5
+   * - placed setup WNS, ps (slow)
+     - -184
+     - +6
+   * - hold buffers after the tree
+     - 12,237
+     - 7,256
+   * - setup WNS after the tree, ps
+     - -136.6
+     - -74.4
+   * - setup TNS after the tree, ps
+     - -7,367
+     - -6,160
+   * - ``clk`` skew between the top's registers, slow / fast, ps
+     - 197.8 / 116.5
+     - 204.8 / 122.1
+   * - global-route overflow (probe)
+     - 115,769
+     - 91,190
+
+The worst setup paths after the tree are now of two kinds. ``scan_en`` to the
+register port's ``reg_clk`` flops misses by 74 ps, but only because the flow
+leaves ``scan_en`` free. Sign-off holds it low in the functional mode. The
+input ``axi1_arsize[1]`` reaches the enable of a clock gate in the ingress
+register through seven gates and misses by 54.9 ps. The gate's clock comes
+146 ps before the registers' mean, against which the port budget counts.
+
+The tree builder printed ``CTS-0132: -balance_levels is obsolete``. The
+option that the flow passes has no effect in this OpenROAD, and the gated
+branches are balanced only by the builder's own delay buffers.
+
+Overflow
+^^^^^^^^
+
+The global route again overflowed through its extra iterations and was
+stopped. A probe outside the flow, with two extra iterations and
+``-allow_congestion`` (five minutes), gave the congestion report. Its overflow (M2 36,362, M3 18,070, M4 20,293, M5 4,242, M6 11,681,
+M7 542, 25.4% of the resources used) lies between x = 200 and 400 um, in two
+strips: just below and above the partitions' north edge (y = 90 to 125 um)
+and under the client ports on the north edge (y = 140 to 160 um). Most of it
+sits in gcells with no capacity over the partitions, where the router pushed
+the links between neighbouring partitions (``part_scan_out``, ``req_*``)
+after the band above was full. A vertical cut through a reorder SRAM leaves
+M1 to M4 free over only 7 of the band's 50 um.
+
+A second probe with M8 as a signal layer overflowed by 26,924. M8 is not an
+option: the requirements keep the top's signals on M1 to M7 (the
+specification's routing limit is M7), and the review of that change found
+that the kit's M8 spacing rule for wide wires leaves no room for a signal
+between the grid's 1.6 um straps. The change was not kept.
+
+The band is now 80 um high (run T6), which the design review of that change
+covers.

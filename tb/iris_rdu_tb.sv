@@ -705,6 +705,13 @@ module iris_rdu_tb;
         #(clk_period * MAIN_RESET_CYCLES);
         rst_n = 1'b1;
         checks_on = 1'b1;
+
+        // From a random start the controller ports can show a command before the reset has
+        // reached the partitions, so the port counts start again here, as after main_reset
+        flush = 1'b1;
+        @(posedge clk);
+        #(clk_period * 0.25);
+        flush = 1'b0;
       end
       begin
         @(posedge reg_clk);

@@ -37,7 +37,7 @@ set part_height [microns [$part_master getHeight]]
 set margin 5.0
 set channel 10.0
 set strip 5.0
-set band 50.0
+set band 80.0
 set core_inset 1.08
 
 set part_x {}

@@ -25,7 +25,7 @@ foreach bterm [[block] getBTerms] {
 }
 puts "Port buffers added to: $added"
 
-# The band is about 30% full (cells and SRAMs), but at a target density of 0.65 the placer packed
+# The band is about a fifth full (cells and SRAMs), but at a target density of 0.65 the placer packed
 # the logic around the SRAMs in its middle, and global routing overflowed there (run T4). At 0.5
 # the logic spreads along the band.
 global_placement -timing_driven -routability_driven -density 0.5
