@@ -123,3 +123,45 @@ The clock-tree and global-route scripts were refactored after P6 ran them
 the partition. The partition's clock-tree database on disk was also rewritten
 once at 4 threads while the route ran. A clean ``make signoff`` therefore
 rebuilds the partition from its clock tree.
+
+Run P7: the route to the end
+----------------------------
+
+Run P7 rebuilt the partition from synthesis with the committed scripts at
+8 threads (``make route-part NUM_CORES=8``) and ran the detailed route with a
+marker report after every iteration and a last iteration of 6, set in the
+partition's settings. Synthesis, scan, placement, clock tree and global
+route gave exactly P6's figures (7,388 hold buffers, global-route setup
++10.1 ps and hold +8.0 ps, no overflow, 30.9% of the resources), and the
+router's first iterations gave P6's marker counts.
+
+Where the hold buffers go
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A script outside the flow followed each hold buffer of P6's global-route
+database to the pin that it finally drives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Hold buffers
+   * - scan input (SI) of a scan flop
+     - 4,798
+   * - D of a scan flop
+     - 1,309
+   * - other gates (mostly inverters into flops)
+     - 910
+   * - SRAM write data
+     - 434
+
+Their sources were 5,577 flop outputs and 1,403 input ports. The scan
+hops need them because the flow repairs hold with an 8 ps margin over the
+10 ps uncertainty, and a flop's QN reaches the next SI in about 30 ps at the
+fast corner, against an SI hold time of 4 to 12 ps. Any hop between two
+branches of the tree then fails. A clock report by clock gate (outside the
+flow, slow corner, estimated wires) put the gated groups' mean latencies
+between 156 and 217 ps and the free flops at 181 ps. Stitching the
+partition's chains by clock-gate group, as the top now does, should remove
+most of the scan-input buffers. It was not tried in this pass, because the
+partition's route was already running.

@@ -163,3 +163,48 @@ between the grid's 1.6 um straps. The change was not kept.
 
 The band is now 80 um high (run T6), which the design review of that change
 covers.
+
+Run T6: the 80 um band
+----------------------
+
+Run T6 is T5 with the band 80 um high (die 619.06 x 194.40 um), from the
+floorplan on, at 6 threads, on the same partition views. The global route
+had no overflow, with 13.5% of the resources used (M2 19.0%, M3 13.8%,
+M4 17.0%, M5 7.8%, M6 17.3%, M7 2.8%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T5 (50 um band)
+     - T6 (80 um band)
+   * - placed setup WNS, ps
+     - +6
+     - +29
+   * - hold buffers after the tree
+     - 7,256
+     - 6,974
+   * - setup WNS / TNS after the tree, ps
+     - -74.4 / -6,160
+     - -59.3 / -4,116
+   * - ``clk`` skew between the top's registers, slow / fast, ps
+     - 204.8 / 122.1
+     - 131.5 / 85.2
+   * - ``clk`` mean register latency, slow, ps
+     - 412.2
+     - 394.4
+   * - partition ``clk`` pins, slow, ps (target 127.7)
+     - 102.9 to 192.6
+     - 129.2 to 242.3
+   * - global-route overflow
+     - 91,190 (probe)
+     - 0
+   * - hold buffers added at global route
+     -
+     - 1,658
+
+After the global route the worst setup paths (-135.0 ps, TNS -10,002 ps)
+all start at ``scan_en``, which the flow leaves free and sign-off holds low
+in the functional mode. Hold was +4.4 ps after repair. The partition pins'
+clocks still spread over 113 ps at the slow corner, ``u_part3`` latest,
+because each feed buffer hangs on the long root wire from the ``clk`` pin.

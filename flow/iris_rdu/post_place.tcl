@@ -33,7 +33,7 @@ set hold_margin_ps 5
 
 # Routing and fill
 set route_adjustment 0.25
-# Detailed routing stops after this many iterations. Run P6 took 4 h 20 min on 8 threads to reach
-# 6 markers after iteration 6, with 9 left after iteration 5; later iterations fixed few.
-set route_end_iteration 6
+# Detailed routing stops after this many iterations. The top's first iteration took about 45
+# minutes on 6 threads (run T6), so this pass routes it once and leaves the markers to the next.
+set route_end_iteration 1
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
