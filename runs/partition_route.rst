@@ -165,3 +165,11 @@ between 156 and 217 ps and the free flops at 181 ps. Stitching the
 partition's chains by clock-gate group, as the top now does, should remove
 most of the scan-input buffers. It was not tried in this pass, because the
 partition's route was already running.
+
+P7 ended after iteration 5 with 9 markers (3 h 30 min), but the fill after
+the route stopped with ``DPL-0050: No fillers found for RVTN``: the fill list
+held LVT fillers only, and the routed database had not been saved before
+fill, so the route was lost. The fill list now holds the fillers of every
+flavour (checked on the global-route database: 190,077 fillers placed), and
+the routed database is saved before fill. The partition still has no routed
+database, GDS, views or whole sign-off run.

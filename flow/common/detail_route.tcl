@@ -12,6 +12,9 @@ file mkdir $build/reports
 detailed_route -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $route_end_iteration -verbose 1
 
+# The routed database is kept before fill, so that a failing fill loses no route
+save_stage $build/routed_unfilled.odb
+
 # Fill
 filler_placement $fill_cells
 global_connect

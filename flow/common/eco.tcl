@@ -23,7 +23,7 @@ report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_be
 
 # One repair round, only where timing or electrical rules fail
 set electrical [sta::max_slew_violation_count]
-if {$setup_before < 0 || $hold_before < 0 || $electrical > 0} {
+if {$eco_repair && ($setup_before < 0 || $hold_before < 0 || $electrical > 0)} {
   remove_fillers
   set placed_before {}
   foreach inst [[block] getInsts] {
@@ -56,9 +56,9 @@ if {$setup_before < 0 || $hold_before < 0 || $electrical > 0} {
   puts "ECO: [dict size $touched] nets to route again"
   global_route -end_incremental
   # Markers that the main route left are worked on again here, at up to 20 minutes an iteration
-  # on the partition, so the round stops after three iterations
+  # on the partition, so the round routes the changed nets once and stops
   detailed_route -output_drc $build/reports/eco_drc.rpt \
-    -droute_end_iter 3 -verbose 1
+    -droute_end_iter 1 -verbose 1
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
@@ -73,7 +73,7 @@ if {$setup_before < 0 || $hold_before < 0 || $electrical > 0} {
     read_spef -corner $corner $build/eco.spef
   }
 } else {
-  puts "ECO: nothing to repair"
+  puts [expr {$eco_repair ? "ECO: nothing to repair" : "ECO: repair round not run in this pass"}]
   check_supplies {VDD VSS}
   save_stage $build/final.odb
 }

@@ -36,4 +36,11 @@ set route_adjustment 0.25
 # Detailed routing stops after this many iterations. The top's first iteration took about 45
 # minutes on 6 threads (run T6), so this pass routes it once and leaves the markers to the next.
 set route_end_iteration 1
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fillers of every flavour: a row that holds RVT or SLVT cells needs their implant
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO round on the routed database. This pass routes one iteration and keeps its markers, so a
+# repair round would route them all again (about 35 minutes on the partition); the ECO stage
+# then reports the extracted timing and keeps the routed database as it is.
+set eco_repair 0
