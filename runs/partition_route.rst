@@ -173,3 +173,61 @@ fill, so the route was lost. The fill list now holds the fillers of every
 flavour (checked on the global-route database: 190,077 fillers placed), and
 the routed database is saved before fill. The partition still has no routed
 database, GDS, views or whole sign-off run.
+
+Run P8: the dirty route and the first whole sign-off
+----------------------------------------------------
+
+Run P8 is ``make handoff-part NUM_CORES=8`` at commit e739709, from P7's
+clock-tree and global-route databases, with the detailed route stopped after
+iteration 1 and the ECO repair round left out. The router gave P7's counts
+again (20,480 markers after iteration 0, 4,236 after iteration 1) in
+1 h 42 min at a peak of 19.5 GB, and the fill placed 190,077 cells. The
+stages after the route took 18 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Seconds
+   * - extraction (routed.spef)
+     - 66
+   * - ECO, timing only (final.odb)
+     - 199
+   * - outputs (netlist, DEF, SPEF, SDCs)
+     - 172
+   * - GDS
+     - 21
+   * - timing views, one session a corner
+     - 74, 61, 58
+
+The ECO stage read setup WNS +14.4 ps and hold WNS +1.9 ps on the extracted
+wires. ``signoff run signoff/rdu_part.toml -j 8 --record`` then took 24
+minutes and ended in ``SIGNOFF FAIL``: 23 checks passed, and routing, drc,
+lvs and electrical failed. Sign-off's slack check passed at every corner and
+mode (setup +26.0 ps, hold +1.9 ps), as did ir, power, gatesim (24 of 24),
+equiv, crossings and mutants, which had been open at 24 of 30.
+
+.. code-block:: text
+
+   FAIL  electrical   10 of 13 items passed
+     fail slew/func/SS: 40 pins over; worst u_burst_list.g_list[1].tail[0]$_DFF_P_/D 0.3328 ns (at most 0.32)
+     fail port_buffers: 14 ports meet logic with no buffer or pad between: cfg_drain_cap[0], ... req_valid, ret_ready and 9 more
+   FAIL  lvs          6 of 7 items passed
+     fail shorts: 178 shorts: VDD to VSS to _00765_ to _01256_, mc_rd_data[238] to mc_rd_data[246], ...
+   FAIL  drc          3 of 10 items passed
+     fail rule/M4.AUX.3: 38 of 'M4 may not bend'; M4.S.1: 34; M4.S.2: 26; V4.S.1-2-3: 9; ...
+   FAIL  routing      4 of 27 items passed
+     fail rules/Lef58EolKeepOut/M2: 825; Lef58EolKeepOut/M4: 323; Lef58EolKeepOut/M3: 283; ...
+
+The drc, lvs and routing misses are the router's 4,236 markers, left by
+stopping after iteration 1, so they measure the dirty pass and nothing else.
+P7 took the same route to 9 markers by iteration 5. The slew misses sit on
+the burst list's tail registers, which the ECO repair round (not run) is
+meant to mend. The port-buffer miss is new: the partition's placement script
+never ran ``buffer_ports``, and only ports that repair had buffered passed.
+Both are next work, together with the clock-gate-grouped scan stitching
+that should remove most of the 4,798 scan-input hold buffers and so shorten
+the route.
+
+``make scan-shift-part`` on the routed netlist passed: 8 chains of 1,197 or
+1,198 flops, 3,690 or 3,691 bits compared on each, no mismatch.

@@ -6,7 +6,8 @@ Slack is at the slow corner (SS, 0.63 V, 100 C, 5% OCV, 35 ps setup
 uncertainty), with ideal clocks and wires estimated from placement up to P5
 and T3, and with the built clock tree and wires estimated from global routes
 (P6) or placement (T4) after that, so every figure is an estimate until
-extraction. Hold is at the fast corner. Area is the placed standard-cell
+extraction. From P8 and T7 on, a figure marked sign-off is from the whole
+``signoff run`` of that level on the routed and extracted database. Hold is at the fast corner. Area is the placed standard-cell
 area, macros left out. Cell counts are from synthesis
 (flow/common/synth_cells.py) unless the row says otherwise.
 
@@ -143,6 +144,66 @@ area, macros left out. Cell counts are from synthesis
      - +3.3
      - stopped at extra iteration 22 of 50
      -
+     -
+     - :doc:`top_route`
+   * - T5
+     - iris_rdu
+     - ea50317 (scan order, density 0.5)
+     - global route, overflow
+     - 35,735 (10,036), and 7,256 hold buffers
+     - -74.4 (clock tree)
+     - -6,160
+     -
+     - 91,190 (probe)
+     -
+     -
+     - :doc:`top_route`
+   * - T6
+     - iris_rdu
+     - 083b2ac (80 um band)
+     - global route
+     - 35,735 (10,036), and 8,632 hold buffers
+     - -135.0 (global route, from ``scan_en``)
+     - -10,002
+     - +4.4
+     - 0
+     -
+     -
+     - :doc:`top_route`
+   * - P7
+     - rdu_part
+     - 23b5268 (marker report each iteration)
+     - detailed route, lost at fill
+     - 42,309 placed after repair
+     - +10.1 (global route)
+     - 0
+     - +8.0 (global route)
+     - 0
+     - 9 after iteration 5
+     -
+     - :doc:`partition_route`
+   * - P8
+     - rdu_part
+     - e739709 (route stopped after iteration 1)
+     - hand-off, whole sign-off run
+     - 42,309 placed, 33,361 synthesized (sign-off)
+     - +26.0 (sign-off)
+     - 0
+     - +1.9 (sign-off)
+     - 0
+     - 4,236 router markers, 138 deck errors, 178 shorts
+     - 6,751.2 (sign-off)
+     - :doc:`partition_route`
+   * - T7
+     - iris_rdu
+     - e739709 (route stopped after iteration 1)
+     - hand-off, whole sign-off run
+     - 49,322 placed (own)
+     - -76.5 (sign-off)
+     - -1,234
+     - -24.2 (sign-off)
+     - 0
+     - 3,015 router markers, 380 deck errors (248 windows), 117 shorts
      -
      - :doc:`top_route`
 

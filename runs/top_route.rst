@@ -208,3 +208,69 @@ all start at ``scan_en``, which the flow leaves free and sign-off holds low
 in the functional mode. Hold was +4.4 ps after repair. The partition pins'
 clocks still spread over 113 ps at the slow corner, ``u_part3`` latest,
 because each feed buffer hangs on the long root wire from the ``clk`` pin.
+
+Run T7: the dirty route and the first whole sign-off
+----------------------------------------------------
+
+Run T7 is ``make handoff-top NUM_CORES=8 TOP_CORES=6
+PART_ABSTRACT_DIR=build/iris_rdu/abstract_cts`` at commit e739709, from
+T6's clock-tree and global-route databases, with the detailed route stopped
+after iteration 1 and the ECO repair round left out. The partition views
+that the flow read are those of P6's clock tree. Sign-off read P8's hand-off
+views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - Time
+   * - detailed route, iteration 0
+     - 20,619 markers
+     - 1 h 10 min
+   * - detailed route, iteration 1
+     - 3,015 markers, 620,425 um of wire, 552,135 vias
+     - 1 h 33 min
+   * - fill
+     - 1,401,875 fillers
+     -
+   * - ECO, timing only
+     - setup WNS -113.3 ps, hold WNS -17.3 ps on the extracted wires
+     - 10 min
+   * - outputs, GDS, three views
+     -
+     - 10 min
+
+The route peaked at 21.7 GB on 6 threads.
+
+.. image:: iris_rdu_final.png
+
+The picture is the final database drawn by ``flow/common/picture.tcl`` at
+0.5 um a pixel, reduced to 600 pixels and 64 colours with ImageMagick's
+``convert``. The four partitions fill the south of the die and the
+reorder SRAMs stand in a row in the band above them.
+
+SRAM clocks on gated nets
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``signoff run signoff/iris_rdu.toml -j 11 --record`` failed equiv and rtl
+on 24 of the 32 reorder SRAM clock pins, and gate-level simulation failed
+every test with wrong read data::
+
+  fail macros: 24 of 3624 macro inputs differ from the synthesised netlist:
+    gen_client[3].u_reorder_buffer.u_ram.gen_macro[3].u_macro/rclk, ...
+  fail final/test=workload,seed=1: ... BENCH ERROR at 109.433 ns: client 3 request 1 (line 0x3000074):
+    got rid 63 rresp 0 rlast 0 data 85b9d4c0..., expected ... data 7055a76b...
+
+The clock-tree stage hangs each SRAM clock pin on the nearest tree net that
+switches about 50 ps before the registers' mean. It took every clock net of
+the tree as a candidate, so 12 of the 16 SRAMs were hung on nets behind
+clock gates (a reorder entry's ``data_clk``, an input register's
+``skid_clk``), which switch only when their gate is enabled. This changes
+the function. It did not show at the partition, whose three SRAMs happened
+to land on nets below ``clk``. The procedure now takes only nets whose
+buffer chain starts at the pin's own net. Read on T7's final database, the
+new net-root procedure names exactly the 24 pins that equiv named, and none
+of the partition's three. The fix needs the top's clock tree, route and
+hand-off again, which did not fit in this pass, so T7's layout keeps the
+fault.

@@ -1,6 +1,8 @@
 # Iris-RDU top level: sign-off configuration that follows the implementation
 include = ["signoff/iris_rdu.limits.toml", "signoff/iris_rdu.power_sources.toml"]
 design = "design.json"
+# The assembled block holds about 170,000 cells, so every tool gets three times its time-out
+patience = 3
 
 [files]
 synth = "build/iris_rdu/synth.v"

@@ -68,11 +68,37 @@ proc liberty_insertion_ps {lib_file} {
   return $value
 }
 
+# Net at the head of a clock net's buffer chain: the port net, or a clock gate's output
+proc clock_root_net {net} {
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$net getName]
+    }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq ""} {
+      return [$net getName]
+    }
+    set net $input
+  }
+}
+
 # Each held-back clock pin joins the tree net whose driver is nearest to it among those that
 # switch early_ps before the registers' mean, given for each master (an SRAM's 50 ps, or a
 # block's own insertion delay). An SRAM's 50 ps input hold is then met by the early clock
 # instead of buffers, and a block's registers switch with the level's own. Where no net
 # switches that early, the earliest nets of the tree serve.
+# Only nets below the pin's own net count. A net behind a clock gate is nearer to some SRAMs,
+# and run T7 hung 12 of the top's SRAMs on such nets, which changed the function.
 proc attach_clock_pins {detached clock skip early_by_master} {
   set mean [register_latency_ps $clock $skip]
   set drivers {}
@@ -86,18 +112,26 @@ proc attach_clock_pins {detached clock skip early_by_master} {
     set latency [pin_latency_ps $pin $clock]
     if {$latency eq ""} continue
     lassign [[$iterm getInst] getLocation] x y
-    lappend drivers [list $name $latency $x $y]
+    lappend drivers [list $name $latency $x $y [clock_root_net $net]]
   }
   if {![llength $drivers]} {
     error "no clock tree drivers found for $clock"
   }
-  set earliest [tcl::mathfunc::min {*}[lmap driver $drivers {lindex $driver 1}]]
 
   foreach entry $detached {
     lassign $entry inst_name pin_name old_net
     set inst [[block] findInst $inst_name]
     set iterm [$inst findITerm $pin_name]
     set target [expr {$mean - [dict get $early_by_master [[$inst getMaster] getName]]}]
+    set root [clock_root_net [[block] findNet $old_net]]
+    set latencies [lmap driver $drivers {
+      if {[lindex $driver 4] ne $root} continue
+      lindex $driver 1
+    }]
+    if {![llength $latencies]} {
+      error "no clock tree net below $old_net for $inst_name/$pin_name"
+    }
+    set earliest [tcl::mathfunc::min {*}$latencies]
     lassign [$iterm getAvgXY] found x y
     set best ""
     set windows {{-25 5} {-50 15} {-100 40}}
@@ -107,7 +141,8 @@ proc attach_clock_pins {detached clock skip early_by_master} {
     foreach window $windows {
       lassign $window low high
       foreach driver $drivers {
-        lassign $driver name latency dx dy
+        lassign $driver name latency dx dy root_name
+        if {$root_name ne $root} continue
         if {$latency < $target + $low || $latency > $target + $high} continue
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
         if {$best eq "" || $distance < [lindex $best 1]} {
