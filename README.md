@@ -33,7 +33,7 @@ Each figure names the run that made it. Runs P1 to P8 and T1 to T7 are recorded 
 | four-state reset simulation | no control output unknown after reset | pass, 17 partition and 50 top outputs | four-state at da15dad |
 | flat timing of the assembled block | slack not negative | setup -76.6 ps (slow), hold -29.1 ps (slow) and -38.4 ps (fast) on top paths; inside each partition hold +18.7 ps (slow) and +1.9 ps (fast), as alone | T7 (flat-timing) |
 | static IR drop at 1.25 x virus power | at most 3% per rail | partition: sign-off's ir passed; top: not run, because the workload fails on the top's netlist | P8, T7 sign-off |
-| SRAM power of the power run | 7 mW per partition, 16 mW top | not measured, because the top's power run did not run | T7 sign-off |
+| SRAM power of the power run | 7 mW per partition, 16 mW top | partition 14.69 mW, since the kit's Liberty adds 2.56 mW to each SRAM; top not measured, because its power run did not run | P8, T7 (check-macro-power) |
 
 ## What is closed and what is open
 
@@ -43,6 +43,8 @@ Open, and the next work (each sign-off miss has its row in signoff/pending):
 - the top's reorder SRAMs must be hung on the ungated tree again, which takes the top's clock tree, route and hand-off once more (the fixed procedure in flow/common/clock.tcl has not run yet); the top's equiv, rtl, gatesim, power and ir misses follow from this fault;
 - both detailed routes must run to the end (P7 reached 9 markers by iteration 5 in 3.5 hours), and the ECO repair round must run, for the slew misses;
 - the partition's placement buffers no ports (14 ports fail the port-buffer rule);
+- the sign-off configurations name no Liberty view for the SRAMs, so the power run adds the kit's internal and leakage power to their specified figure (check-macro-power);
+- the top's clock tree leaves 82 ps of skew among its port registers and 125 ps of clock slew on 58 pins;
 - the top's hold misses sit on partition return-data inputs, because the top's tree was balanced to views of the partition's clock-tree database, not the routed one;
 - in the shift mode, `rst_n` reaches thousands of registers within the scan port budget, and misses by up to 4 ns;
 - the top's structure check names 4 constant outputs (`axiN_rresp[0]`, which is 0 for both OKAY and SLVERR) and 156 unread inputs (among them `axiN_araddr[63:32]`, which the specification leaves undecoded); both need entries with their reasons;
