@@ -204,7 +204,7 @@ area, macros left out. Cell counts are from synthesis
      - -24.2 (sign-off)
      - 0
      - 3,015 router markers, 380 deck errors (248 windows), 117 shorts
-     -
+     - 7,180.9 (sign-off)
      - :doc:`top_route`
 
 Continuous integration

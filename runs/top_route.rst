@@ -274,3 +274,39 @@ new net-root procedure names exactly the 24 pins that equiv named, and none
 of the partition's three. The fix needs the top's clock tree, route and
 hand-off again, which did not fit in this pass, so T7's layout keeps the
 fault.
+
+Whole sign-off of T7
+^^^^^^^^^^^^^^^^^^^^
+
+The whole run took 1 h 51 min at 11 cores with ``patience = 3``, most of it
+in drc (248 of the die's 1,240 windows, drawn by the command) and in the
+router's checker. It ended in ``SIGNOFF FAIL``, with 16 checks passed, among
+them bench, coverage, mutants, crossings, grid, placement, corners,
+parasitics and sdc.
+
+.. code-block:: text
+
+   FAIL  slack   setup/func/SS -76.5 ps, 60 of 22,805 endpoints (return crossbar)
+                 hold/func/FF -24.2 ps, 730 endpoints, u_part1/ret_data[216] to a skid register
+                 setup/shift/SS -4.08 ns from rst_n, 3,261 endpoints
+   FAIL  clocks  port_skew/func/SS/clk 82.3 ps (at most 55.6), 642 of 4,365 port registers
+   FAIL  electrical  slew/func/SS: 478 pins over, worst 1.662 ns
+   FAIL  structure   4 constant outputs (axiN_rresp[0]), 156 unread inputs (axiN_araddr[63:32] and more)
+   FAIL  routing 3,015 router markers; lvs 117 shorts; drc 380 deck errors
+   FAIL  equiv, rtl, gatesim, power, ir: the SRAM clock fault above
+   FAIL  levels  the partition's own run says FAIL
+
+The hold misses sit on the partition's return-data outputs. The top's tree
+was balanced to views of the partition's clock-tree database, while sign-off
+read P8's routed views, as the kit notes warn. The shift-mode misses come
+from ``rst_n``, which the shift constraints leave free within the scan port
+budget. ``make flat-timing`` on the sign-off netlists and extraction gave
+setup -76.6 ps and hold -29.1 ps at the slow corner, and hold -38.4 ps at
+the fast corner, all on top paths. Hold inside each partition equals the
+partition alone (+18.7 ps slow, +1.9 ps fast). ``make scan-shift-top``
+passed on the routed netlists: 8 chains of 6,032 to 6,036 flops and the
+``reg_clk`` chain of 79, with no mismatch. ``make check-slvt`` gave 12.35%
+SLVT for the assembled block, and ``make check-channels`` 9.936 um. Neither
+``make check-macro-power`` nor ``make ir-map`` could judge the top, because
+its power and ir checks did not run. Each miss has its row in
+signoff/pending.
