@@ -169,3 +169,22 @@ proc save_stage {path} {
   write_db $path.new
   file rename -force $path.new $path
 }
+
+# Port buffers on every input and output, clocks left to the tree. buffer_ports leaves some
+# inputs bare (test_mode at the top among them), so each input that still drives more than its
+# own buffer gets one here.
+proc buffer_all_ports {clocks} {
+  buffer_ports -inputs -outputs
+  set added {}
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clocks} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} continue
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [sta::find_net [$net getName]] -buffer_name ${name}_port_buffer
+    lappend added [$bterm getName]
+  }
+  puts "Port buffers added to: $added"
+}

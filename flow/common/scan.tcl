@@ -153,3 +153,81 @@ proc remove_orphan_drivers {net} {
     }
   }
 }
+
+# Chains by clock gate: whole groups of flops that share a clock gate and a slice of the block,
+# so that most hops stay on one branch of the clock tree. The groups are dealt to the chains
+# largest first, and each chain takes its groups from east to west.
+proc scan_clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+proc scan_order_grouped {flops chains slice lane {largest 0}} {
+  set groups {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    dict lappend groups [list [scan_clock_gate_of $inst] [expr {$x / $slice}]] [list $x $y $inst]
+  }
+
+  # A group larger than largest is cut into pieces by height, south to north, so that the
+  # chains can be dealt to within about one piece of each other
+  if {$largest > 0} {
+    set pieces {}
+    dict for {key members} $groups {
+      if {[llength $members] <= $largest} {
+        dict set pieces $key $members
+        continue
+      }
+      set count [expr {int(ceil([llength $members] / double($largest)))}]
+      set size [expr {int(ceil([llength $members] / double($count)))}]
+      set members [lsort -integer -index 1 $members]
+      for {set piece 0} {$piece < $count} {incr piece} {
+        dict set pieces [list {*}$key $piece] [lrange $members [expr {$piece * $size}] [expr {($piece + 1) * $size - 1}]]
+      }
+    }
+    set groups $pieces
+  }
+  set sized [lsort -integer -decreasing -index 1 [lmap {key members} $groups {list $key [llength $members]}]]
+  set counts [lrepeat $chains 0]
+  set dealt [lrepeat $chains {}]
+  foreach entry $sized {
+    lassign $entry key size
+    set members [dict get $groups $key]
+    set smallest [lsearch -exact $counts [tcl::mathfunc::min {*}$counts]]
+    set x_sum 0
+    foreach member $members {
+      incr x_sum [lindex $member 0]
+    }
+    lset dealt $smallest [linsert [lindex $dealt $smallest] end [list [expr {$x_sum / $size}] $members]]
+    lset counts $smallest [expr {[lindex $counts $smallest] + $size}]
+  }
+
+  # Within a group, lanes across the band, taken alternately east and west
+  set ordered {}
+  foreach chain_groups $dealt {
+    set order {}
+    foreach group [lsort -integer -decreasing -index 0 $chain_groups] {
+      set by_lane {}
+      foreach member [lindex $group 1] {
+        dict lappend by_lane [expr {[lindex $member 1] / $lane}] $member
+      }
+      set turn 0
+      foreach lane_index [lsort -integer -decreasing [dict keys $by_lane]] {
+        set lane_members [lsort -integer -index 0 [dict get $by_lane $lane_index]]
+        if {$turn % 2 == 0} {
+          set lane_members [lreverse $lane_members]
+        }
+        lappend order {*}[lmap member $lane_members {lindex $member 2}]
+        incr turn
+      }
+    }
+    lappend ordered $order
+  }
+  puts "Scan: [dict size $groups] groups of flops, chain segments of [join $counts { }] flops"
+  return $ordered
+}

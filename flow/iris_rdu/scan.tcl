@@ -70,61 +70,6 @@ set lane_width [expr {[[block] getDbUnitsPerMicron] * 10 * [um [$site getHeight]
 # first, and each chain takes its groups from east to west: it starts near u_part3, where the
 # partitions' part of the chain ends, and ends near the scan ports on the west edge. Run T4
 # ended the chains in u_part3, whose scan_out crossed the die to its port.
-proc clock_gate_of {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      return [[$iterm getInst] getName]
-    }
-  }
-  return ""
-}
-
-proc scan_order_grouped {flops chains slice lane} {
-  set groups {}
-  foreach inst $flops {
-    lassign [$inst getLocation] x y
-    dict lappend groups [list [clock_gate_of $inst] [expr {$x / $slice}]] [list $x $y $inst]
-  }
-  set sized [lsort -integer -decreasing -index 1 [lmap {key members} $groups {list $key [llength $members]}]]
-  set counts [lrepeat $chains 0]
-  set dealt [lrepeat $chains {}]
-  foreach entry $sized {
-    lassign $entry key size
-    set members [dict get $groups $key]
-    set smallest [lsearch -exact $counts [tcl::mathfunc::min {*}$counts]]
-    set x_sum 0
-    foreach member $members {
-      incr x_sum [lindex $member 0]
-    }
-    lset dealt $smallest [linsert [lindex $dealt $smallest] end [list [expr {$x_sum / $size}] $members]]
-    lset counts $smallest [expr {[lindex $counts $smallest] + $size}]
-  }
-
-  # Within a group, lanes across the band, taken alternately east and west
-  set ordered {}
-  foreach chain_groups $dealt {
-    set order {}
-    foreach group [lsort -integer -decreasing -index 0 $chain_groups] {
-      set by_lane {}
-      foreach member [lindex $group 1] {
-        dict lappend by_lane [expr {[lindex $member 1] / $lane}] $member
-      }
-      set turn 0
-      foreach lane_index [lsort -integer -decreasing [dict keys $by_lane]] {
-        set lane_members [lsort -integer -index 0 [dict get $by_lane $lane_index]]
-        if {$turn % 2 == 0} {
-          set lane_members [lreverse $lane_members]
-        }
-        lappend order {*}[lmap member $lane_members {lindex $member 2}]
-        incr turn
-      }
-    }
-    lappend ordered $order
-  }
-  puts "Scan: [dict size $groups] groups of flops, top segments of [join $counts { }] flops"
-  return $ordered
-}
 set dbu [[block] getDbUnitsPerMicron]
 set chains [scan_order_grouped $main_flops 8 [expr {40 * $dbu}] [expr {5 * $dbu}]]
 

@@ -14,6 +14,10 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
+# Port buffers: sign-off's electrical check wants a buffer between each port and the logic
+# (run P8 found 14 bare ports, since only ports that repair had buffered had one)
+buffer_all_ports {clk}
+
 # Timing-driven placement took 2.5 times as long here, and gave no better slack
 global_placement -density $place_density
 

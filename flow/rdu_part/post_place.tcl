@@ -29,16 +29,16 @@ set hold_margin_ps 8
 
 # Routing
 set route_adjustment 0.25
-# Detailed routing stops after this many iterations. Run P6 took 4 h 20 min on 8 threads to reach
-# 6 markers after iteration 6, and run P7 reached 9 after iteration 5 in 3 h 30 min. This pass
-# routes one iteration (about 35 minutes) and leaves the markers to the next.
-set route_end_iteration 1
+# Detailed routing stops after this many iterations, or earlier with no marker left. Run P6
+# took 4 h 20 min on 8 threads to reach 6 markers after iteration 6, and run P7 reached 9 after
+# iteration 5 in 3 h 30 min, both with about 7,400 hold buffers; the clock-gate-grouped scan
+# chains are meant to remove most of the 4,798 on scan inputs.
+set route_end_iteration 10
 # Fillers of every flavour: a row that holds RVT or SLVT cells needs their implant
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
 
-# ECO round on the routed database. This pass routes one iteration and keeps its markers, so a
-# repair round would route them all again (about 35 minutes on the partition); the ECO stage
-# then reports the extracted timing and keeps the routed database as it is.
-set eco_repair 0
+# ECO round on the routed database: where the extracted timing or the slew and capacitance
+# limits fail, one round of repair and incremental routing
+set eco_repair 1
