@@ -24,6 +24,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_case_analysis 1 [get_ports scan_en]
 # Reset synchronizers bypassed from the pins, clock gates open
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds both resets released while it shifts, so with the synchronizers bypassed
+# the reset pins are constants of this mode. The scan shift simulation shifts with both held
+# high, and the functional mode times each pin into its synchronizer.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports reg_rst_n]
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -43,8 +48,7 @@ set_timing_derate -early 1.10 -cell_check $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # Port budgets, counted from the mean clock arrival at the registers
-# The tester drives and samples every port 4 ns from its domain's clock edge. With the
-# synchronizers bypassed, both resets are ordinary inputs of their domains.
+# The tester drives and samples every port 4 ns from its domain's clock edge
 source /opt/signoff/sdc.tcl
 set main_outside [at_mean_arrival clk]
 set reg_outside [at_mean_arrival reg_clk]

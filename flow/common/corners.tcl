@@ -55,6 +55,21 @@ proc hold_repair {margin_ps buffer_percent} {
   set_flow_dont_use
 }
 
+# The resizer leaves a net unbuffered where the mode holds its driver constant, so the ports
+# in repair_free_ports (set by a level, held low by its functional constraints) are freed while
+# repair_design runs. Shift mode drives them, and would otherwise see the slew of a bare net.
+proc repair_electrical {} {
+  global repair_free_ports
+  set ports [expr {[info exists repair_free_ports] ? $repair_free_ports : {}}]
+  foreach port $ports {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design
+  foreach port $ports {
+    set_case_analysis 0 [get_ports $port]
+  }
+}
+
 # Timing report of a stage at both corners, and its summary line
 proc report_stage_timing {report label {paths 5}} {
   report_worst_slack -max > $report

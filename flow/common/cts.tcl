@@ -58,7 +58,7 @@ read_constraints $level_sdc
 estimate_parasitics -placement
 
 # Repair against the tree
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin_ps -skip_pin_swap
 hold_repair $hold_margin_ps 40
 detailed_placement

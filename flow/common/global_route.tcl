@@ -20,7 +20,7 @@ puts [format "Global route: setup WNS %.1f ps, hold WNS %.1f ps before repair" \
 
 # Repair on routed estimates
 global_route -start_incremental
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin_ps -skip_pin_swap
 hold_repair $hold_margin_ps 10
 detailed_placement

@@ -8,29 +8,17 @@ set_flow_dont_use
 source $platform_dir/setRC.tcl
 
 # Port buffers: the controller ports' buffers land in the strip below their partition
-buffer_ports -inputs -outputs
-
-# buffer_ports leaves some inputs bare (test_mode among them), so each input that still drives
-# more than its own buffer gets one here. Clocks are left to the tree.
-set added {}
-foreach bterm [[block] getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk reg_clk}} continue
-  set loads [$net getITerms]
-  if {[llength $loads] == 0} continue
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
-  set name [string map {[ _ ] {}} [$bterm getName]]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [sta::find_net [$net getName]] -buffer_name ${name}_port_buffer
-  lappend added [$bterm getName]
-}
-puts "Port buffers added to: $added"
+buffer_all_ports {clk reg_clk}
 
 # The band is about a fifth full (cells and SRAMs), but at a target density of 0.65 the placer packed
 # the logic around the SRAMs in its middle, and global routing overflowed there (run T4). At 0.5
 # the logic spreads along the band.
 global_placement -timing_driven -routability_driven -density 0.5
 estimate_parasitics -placement
+# test_mode is freed while repair runs, since the resizer leaves a constant net bare
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 check_placement -verbose
 save_stage $build/placed.odb

@@ -27,7 +27,10 @@ set clock_cluster_size 20
 set clock_cluster_diameter 40
 set sram_clock_early_ps 50
 
-# Repair after the tree and after global routing
+# Repair after the tree and after global routing. test_mode is held low in the functional
+# constraints, and its net crosses the die to the reset bypasses and clock gates (run T7 left
+# it unbuffered, with 2.8 ns of slew after placement).
+set repair_free_ports {test_mode}
 set setup_margin_ps 10
 set hold_margin_ps 5
 
