@@ -21,6 +21,9 @@ step() {
   fi
 }
 
+# The SRAM Liberty views that both sign-off configurations name
+step kit-libs make kit-libs
+
 # Function checks of both levels, beside the partition's flow
 step function-rdu_part signoff run signoff/rdu_part.toml --only lock,design,bench,mutants,coverage -j 3 --out build/ci/rdu_part &
 sleep 5

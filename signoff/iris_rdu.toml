@@ -25,6 +25,22 @@ sdc = ["constraints/iris_rdu.func.sdc"]
 name = "shift"
 sdc = ["constraints/iris_rdu.func.sdc", "constraints/iris_rdu.shift.sdc"]
 
+# Ports that the specification leaves without function
+[[allow]]
+what = "unread_input"
+names = ["axi*_araddr[32]", "axi*_araddr[33]", "axi*_araddr[34]", "axi*_araddr[35]", "axi*_araddr[36]", "axi*_araddr[37]", "axi*_araddr[38]", "axi*_araddr[39]", "axi*_araddr[40]", "axi*_araddr[41]", "axi*_araddr[42]", "axi*_araddr[43]", "axi*_araddr[44]", "axi*_araddr[45]", "axi*_araddr[46]", "axi*_araddr[47]", "axi*_araddr[48]", "axi*_araddr[49]", "axi*_araddr[50]", "axi*_araddr[51]", "axi*_araddr[52]", "axi*_araddr[53]", "axi*_araddr[54]", "axi*_araddr[55]", "axi*_araddr[56]", "axi*_araddr[57]", "axi*_araddr[58]", "axi*_araddr[59]", "axi*_araddr[60]", "axi*_araddr[61]", "axi*_araddr[62]", "axi*_araddr[63]"]
+reason = "address bits 63 to 32 select the stack and the block upstream and are not decoded (specification, section Address map and transaction)"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "only CONTROL[3:0] is writable, and every other register bit reads 0 (interface, section Register port)"
+
+[[allow]]
+what = "constant_output"
+names = ["axi*_rresp[0]"]
+reason = "the block answers with OKAY (0) or SLVERR (2) only, so the low bit of rresp is always 0 (specification, section Address map and transaction)"
+
 # Crossings between clk and reg_clk, all in the register port (specification, section Clocks)
 [[crossing]]
 scheme = "synchroniser"
@@ -62,20 +78,25 @@ lef = "$part_views/rdu_part.lef"
 gds = "build/rdu_part/handoff/rdu_part.gds"
 lib = { slow = "$part_views/rdu_part_slow.lib", typical = "$part_views/rdu_part_typical.lib", fast = "$part_views/rdu_part_fast.lib" }
 
+# SRAMs: Liberty views without internal and leakage power, as for the partition
 [[macro]]
 name = "fakeregfile_64x64"
+lib = { slow = "build/kit/fakeregfile_64x64.lib", typical = "build/kit/fakeregfile_64x64.lib", fast = "build/kit/fakeregfile_64x64.lib" }
 model = ["sim/macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
+lib = { slow = "build/kit/fakeram7_64x256.lib", typical = "build/kit/fakeram7_64x256.lib", fast = "build/kit/fakeram7_64x256.lib" }
 model = ["sim/macros/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+lib = { slow = "build/kit/fakeram_256x64.lib", typical = "build/kit/fakeram_256x64.lib", fast = "build/kit/fakeram_256x64.lib" }
 model = ["sim/macros/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
+lib = { slow = "build/kit/fakeram7_256x32.lib", typical = "build/kit/fakeram7_256x32.lib", fast = "build/kit/fakeram7_256x32.lib" }
 model = ["sim/macros/fakeram7_256x32.sv"]
 
 # Power over the steady window of the virus workload

@@ -59,17 +59,23 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
-# SRAMs: the kit's LEF, and Liberty views with internal and leakage power removed
+# SRAMs: the kit's LEF, and Liberty views that `make kit-libs` writes from the kit's with
+# internal and leakage power removed (flow/common/macro_liberty.py); each macro's specified
+# virus power comes from [power] macro_mw of the limits instead. The kit has one Liberty view
+# for each SRAM, so it stands at every corner.
 [[macro]]
 name = "fakeram7_64x256"
+lib = { slow = "build/kit/fakeram7_64x256.lib", typical = "build/kit/fakeram7_64x256.lib", fast = "build/kit/fakeram7_64x256.lib" }
 model = ["sim/macros/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+lib = { slow = "build/kit/fakeram_256x64.lib", typical = "build/kit/fakeram_256x64.lib", fast = "build/kit/fakeram_256x64.lib" }
 model = ["sim/macros/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
+lib = { slow = "build/kit/fakeram7_256x32.lib", typical = "build/kit/fakeram7_256x32.lib", fast = "build/kit/fakeram7_256x32.lib" }
 model = ["sim/macros/fakeram7_256x32.sv"]
 
 # Power over the steady window of the virus workload
@@ -80,4 +86,5 @@ to_ns = "workload_end_ns"
 # The reorder SRAM of the top, for the bench, which runs the partition where it stands
 [[macro]]
 name = "fakeregfile_64x64"
+lib = { slow = "build/kit/fakeregfile_64x64.lib", typical = "build/kit/fakeregfile_64x64.lib", fast = "build/kit/fakeregfile_64x64.lib" }
 model = ["sim/macros/fakeregfile_64x64.sv"]
