@@ -228,6 +228,18 @@ proc scan_order_grouped {flops chains slice lane {largest 0}} {
     }
     lappend ordered $order
   }
-  puts "Scan: [dict size $groups] groups of flops, chain segments of [join $counts { }] flops"
+
+  # Whole groups leave the chains a few flops apart, so flops move one at a time from the end
+  # of the longest chain to the end of the shortest until none differ by more than one
+  while {1} {
+    set lengths [lmap order $ordered {llength $order}]
+    set longest [lsearch -exact $lengths [tcl::mathfunc::max {*}$lengths]]
+    set shortest [lsearch -exact $lengths [tcl::mathfunc::min {*}$lengths]]
+    if {[lindex $lengths $longest] - [lindex $lengths $shortest] <= 1} break
+    lset ordered $shortest [linsert [lindex $ordered $shortest] end [lindex $ordered $longest end]]
+    lset ordered $longest [lrange [lindex $ordered $longest] 0 end-1]
+  }
+  puts "Scan: [dict size $groups] groups of flops, chain segments of [join $counts { }] flops\
+    before balancing, [join [lmap order $ordered {llength $order}] { }] after"
   return $ordered
 }
