@@ -145,6 +145,23 @@ scan-shift-top:
 scan-shift-bad:
 	scripts/scan_shift_bad.sh
 
+# Scan chain description for the hand-off, from the scan shift run on each level's final netlist
+.PHONY: scan-chains-part scan-chains-top
+scan-chains-part: outputs-part
+	$(MAKE) scan-shift-part
+	@mkdir -p build/rdu_part/handoff
+	cp build/scan_shift/rdu_part/scan_chains.csv build/scan_shift/rdu_part/scan_chains_order.txt \
+	  build/rdu_part/handoff/
+
+scan-chains-top: outputs-top outputs-part
+	$(MAKE) scan-shift-top
+	@mkdir -p build/iris_rdu/handoff
+	cp build/scan_shift/iris_rdu/scan_chains.csv build/scan_shift/iris_rdu/scan_chains_order.txt \
+	  build/iris_rdu/handoff/
+
+handoff-part: scan-chains-part
+handoff-top: scan-chains-top
+
 # SLVT share, channel width, SRAM power and the assembled IR map, each with its failing case
 openroad_one := openroad -exit -no_init -threads 1
 .PHONY: check-slvt check-slvt-bad check-channels check-channels-bad check-macro-power \

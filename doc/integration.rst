@@ -77,6 +77,44 @@ Each may be asserted alone, with the effects given in *Specification*,
 Resets. ``test_mode`` bypasses the reset synchronizers and is held static
 during test.
 
+Scan chains
+-----------
+
+The hand-off folder of each level also describes its scan chains, as the
+scan shift simulation traces them in the final netlist
+(``make scan-chains-part`` and ``make scan-chains-top``). ``scan_chains.csv``
+has one row per chain, and ``scan_chains_order.txt`` lists the flops of each
+chain in shift order, the first flop after ``scan_in`` first. At the top a
+partition instance takes one line that names the partition chain it passes
+(for example ``u_part0 chain 3 (1197 flops)``), because the partition's own
+file gives the order inside it. The simulation holds every input that the
+table does not name low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``chain``
+     - chain index k, which runs from ``scan_in[k]`` to ``scan_out[k]``
+   * - ``scan_in``, ``scan_out``
+     - the chain's port bits
+   * - ``clock``
+     - the clock port that the chain's flops are clocked from (``clk`` or
+       ``reg_clk``)
+   * - ``flops``
+     - length in flops, including the flops inside partition instances
+   * - ``own_flops``
+     - flops of the level itself
+   * - ``instance_flops``
+     - flops in each partition instance that the chain passes (for example
+       ``u_part0=1197 u_part1=1198``), empty in the partition's file
+   * - ``shift_enable``, ``shift_enable_value``
+     - the shift enable port and its value in shift (``scan_en``, 1)
+   * - ``held``
+     - the other inputs held static in shift, with their values
+       (``test_mode=1 rst_n=1``, and ``reg_rst_n=1`` at the top)
+
 Memory controller
 -----------------
 

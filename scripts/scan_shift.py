@@ -2,6 +2,7 @@
 """Scan shift simulation of a level's netlist through every chain, traced from the netlist."""
 
 import argparse
+import csv
 import os
 import random
 import re
@@ -16,7 +17,8 @@ LIBERTY_FAMILIES = ["AO", "OA", "INVBUF", "SIMPLE", "SEQ"]
 VOLTAGE_THRESHOLDS = ["LVT", "RVT", "SLVT"]
 
 # Inputs held in shift: test mode and scan enable on, resets released
-HELD_HIGH = {"scan_en", "test_mode", "rst_n", "reg_rst_n"}
+SHIFT_ENABLE = "scan_en"
+HELD_HIGH = (SHIFT_ENABLE, "test_mode", "rst_n", "reg_rst_n")
 
 SHIFT_PERIOD_NS = 10
 COMPILE_TIMEOUT = 3600
@@ -322,10 +324,11 @@ class ChainBreak(Exception):
 class Segment:
     """A stretch of chain from an input port bit of a module to an output port bit."""
 
-    def __init__(self, out_port, flops, inversions):
+    def __init__(self, out_port, flops, inversions, steps):
         self.out_port = out_port
         self.flops = flops
         self.inversions = inversions
+        self.steps = steps     # flop names, and (instance, chain, flops) for each module passed
 
 
 def next_stops(connections, net, modules):
@@ -378,6 +381,7 @@ def follow_chain(module, in_bit, modules, cache):
     connections = connectivity(module, modules)
     net = connections.net(in_bit)
     flops = []
+    steps = []
     visited = set()
     inversions = 0
     while True:
@@ -391,13 +395,14 @@ def follow_chain(module, in_bit, modules, cache):
         kind, where, stop_inversions = stops[0]
         inversions += stop_inversions
         if kind == "port":
-            return Segment(where, flops, inversions)
+            return Segment(where, flops, inversions, steps)
         if kind == "flop":
             master, name = where
             if name in visited:
                 raise ChainBreak(f"{module.name}: chain from {in_bit} returns to {name}")
             visited.add(name)
             flops.append(name)
+            steps.append(name)
             inversions += 1
             net = connections.outputs.get((name, "QN"))
             if net is None:
@@ -406,6 +411,8 @@ def follow_chain(module, in_bit, modules, cache):
             master, name, pin = where
             inner = trace_segment(modules[master], pin, modules, cache)
             flops.extend(f"{name}/{flop}" for flop in inner.flops)
+            inner_chain = modules[master].port_bits("scan_in")[::-1].index(pin)
+            steps.append((name, inner_chain, len(inner.flops)))
             inversions += inner.inversions
             net = connections.pin_net(name, inner.out_port, modules)
             if net is None:
@@ -466,6 +473,41 @@ def count_scan_flops(module, modules):
         elif master in modules:
             total += count_scan_flops(modules[master], modules)
     return total
+
+
+# Chain description for the hand-off
+
+DESCRIPTION_FILES = ("scan_chains.csv", "scan_chains_order.txt")
+
+
+def write_description(top, traced, out_dir):
+    enable = SHIFT_ENABLE if SHIFT_ENABLE in top.ports else ""
+    held = " ".join(f"{port}=1" for port in HELD_HIGH
+                    if port != SHIFT_ENABLE and port in top.ports)
+    scan_inputs = top.port_bits("scan_in")[::-1]
+    with open(out_dir / "scan_chains.csv", "w", newline="") as stream:
+        writer = csv.writer(stream)
+        writer.writerow(["chain", "scan_in", "scan_out", "clock", "flops", "own_flops",
+                         "instance_flops", "shift_enable", "shift_enable_value", "held"])
+        for chain, (segment, clocks) in enumerate(traced):
+            passes = [step for step in segment.steps if isinstance(step, tuple)]
+            own = len(segment.flops) - sum(count for _, _, count in passes)
+            writer.writerow([chain, scan_inputs[chain], segment.out_port, " ".join(sorted(clocks)),
+                             len(segment.flops), own,
+                             " ".join(f"{name}={count}" for name, _, count in passes),
+                             enable, 1 if enable else "", held])
+
+    with open(out_dir / "scan_chains_order.txt", "w") as stream:
+        for chain, (segment, clocks) in enumerate(traced):
+            stream.write(f"chain {chain} {scan_inputs[chain]} {segment.out_port} "
+                         f"clock {' '.join(sorted(clocks))} flops {len(segment.flops)}\n")
+            for step in segment.steps:
+                if isinstance(step, tuple):
+                    name, inner_chain, count = step
+                    stream.write(f"  {name} chain {inner_chain} ({count} flops)\n")
+                else:
+                    stream.write(f"  {step}\n")
+            stream.write("\n")
 
 
 # Simulation models
@@ -616,6 +658,8 @@ def main():
         parser.error("--jobs must be 1 to 4")
 
     arguments.out.mkdir(parents=True, exist_ok=True)
+    for name in DESCRIPTION_FILES:
+        (arguments.out / name).unlink(missing_ok=True)
     log = arguments.out / "scan_shift.log"
     log.write_text("")
     report_lines = []
@@ -667,6 +711,8 @@ def main():
                 if segment is not None:
                     stream.write(f"chain {chain} {segment.out_port} clock {' '.join(sorted(clocks))}\n")
                     stream.writelines(f"  {flop}\n" for flop in segment.flops)
+        if not faults:
+            write_description(top, traced, arguments.out)
 
         # Stimulus and prediction: the output repeats the input a chain length later,
         # inverted when the chain inverts an odd number of times
