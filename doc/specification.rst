@@ -490,8 +490,16 @@ Scan
 ----
 
 The design is full scan. Our own script inserts scan after synthesis (mapped
-flops swapped to ``SDFH*`` cells) and stitches the chains by location. Until
-then the scan ports stand in the RTL with their outputs tied low.
+flops swapped to ``SDFH*`` cells) and stitches the chains by clock gate and
+location. Flops that share a clock gate and a 40 um wide slice of the level
+form a group, which the partition cuts into pieces of at most 150 flops. The
+groups are dealt to the chains largest first, and each chain takes its groups
+from east to west. Flops then move one at a time from the end of the longest
+chain to the end of the shortest, until no two chains differ by more than one
+flop. A hop inside a group stays on one branch of the clock tree, so it
+rarely needs a hold buffer. With chains by location alone, run P7 needed
+4,798 hold buffers on scan inputs. Until stitching the scan ports stand in the
+RTL with their outputs tied low.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -502,19 +510,18 @@ then the scan ports stand in the RTL with their outputs tied low.
      - Length
    * - partition 0 to 7
      - ``clk``
-     - the partition's flops, about an eighth each
-     - 1,197 or 1,198 (run P5)
+     - the partition's flops, an eighth each
+     - 1,197 or 1,198 (the partition's placement as CI builds it)
    * - top 0 to 7
      - ``clk``
      - chain k of ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3``,
-       then chain k of the top's own main-domain flops, taken from east to
-       west in one of eight horizontal strips of the band, so that the chain
+       then chain k of the top's own main-domain flops, so that the chain
        leaves the top from a flop near its ``scan_out`` pin on the west edge
-     - about 6,000 (estimate)
+     - 6,032 to 6,036 (run T7)
    * - top 8
      - ``reg_clk``
-     - the register port's flops
-     - short
+     - the register port's ``reg_clk`` flops (its ``clk`` synchronizers sit on the main chains)
+     - 79 (run T7)
 
 At 100 MHz the longest chain shifts in about 60 us.
 
