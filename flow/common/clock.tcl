@@ -99,7 +99,13 @@ proc clock_root_net {net} {
 # switches that early, the earliest nets of the tree serve.
 # Only nets below the pin's own net count. A net behind a clock gate is nearer to some SRAMs,
 # and run T7 hung 12 of the top's SRAMs on such nets, which changed the function.
+# A level may set sram_clock_buffer: each SRAM then gets that buffer beside it, on the chosen
+# net, for both of its clock pins. At the top three SRAMs' six pins (25 fF each) on one leaf
+# net slowed that leaf and the leaves below it by up to 150 ps (run T8).
 proc attach_clock_pins {detached clock skip early_by_master} {
+  global sram_clock_buffer sram_clock_buffer_ps
+  set buffered [info exists sram_clock_buffer]
+  set buffer_nets {}
   set mean [register_latency_ps $clock $skip]
   set drivers {}
   foreach net [[block] getNets] {
@@ -122,7 +128,15 @@ proc attach_clock_pins {detached clock skip early_by_master} {
     lassign $entry inst_name pin_name old_net
     set inst [[block] findInst $inst_name]
     set iterm [$inst findITerm $pin_name]
+    if {$buffered && [dict exists $buffer_nets $inst_name]} {
+      $iterm connect [dict get $buffer_nets $inst_name]
+      puts "Clock tree: $inst_name/$pin_name on its buffer"
+      continue
+    }
     set target [expr {$mean - [dict get $early_by_master [[$inst getMaster] getName]]}]
+    if {$buffered} {
+      set target [expr {$target - $sram_clock_buffer_ps}]
+    }
     set root [clock_root_net [[block] findNet $old_net]]
     set latencies [lmap driver $drivers {
       if {[lindex $driver 4] ne $root} continue
@@ -154,7 +168,20 @@ proc attach_clock_pins {detached clock skip early_by_master} {
     if {$best eq ""} {
       error "no clock tree net switches near [format %.0f $target] ps for $inst_name/$pin_name"
     }
-    $iterm connect [[block] findNet [lindex $best 0]]
+    set tree_net [[block] findNet [lindex $best 0]]
+    if {$buffered} {
+      set index [dict size $buffer_nets]
+      set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$index]
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $tree_net
+      set buffer_net [odb::dbNet_create [block] sram_clock_net_$index]
+      $buffer_net setSigType CLOCK
+      [$buffer findITerm Y] connect $buffer_net
+      dict set buffer_nets $inst_name $buffer_net
+      set tree_net $buffer_net
+    }
+    $iterm connect $tree_net
     puts [format "Clock tree: %s/%s on %s (driver at %.1f ps, %.1f um away; target %.1f ps)" \
       $inst_name $pin_name [lindex $best 0] [lindex $best 2] [um [lindex $best 1]] $target]
   }

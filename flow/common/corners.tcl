@@ -58,13 +58,16 @@ proc hold_repair {margin_ps buffer_percent} {
 # The resizer leaves a net unbuffered where the mode holds its driver constant, so the ports
 # in repair_free_ports (set by a level, held low by its functional constraints) are freed while
 # repair_design runs. Shift mode drives them, and would otherwise see the slew of a bare net.
-proc repair_electrical {} {
-  global repair_free_ports
+# A level's repair_slew_margin (percent) holds slew and capacitance that far below the limits
+# before detailed routing, where the routed wires come out longer than their estimates.
+proc repair_electrical {{with_margin 1}} {
+  global repair_free_ports repair_slew_margin
   set ports [expr {[info exists repair_free_ports] ? $repair_free_ports : {}}]
+  set margin [expr {$with_margin && [info exists repair_slew_margin] ? $repair_slew_margin : 0}]
   foreach port $ports {
     unset_case_analysis [get_ports $port]
   }
-  repair_design
+  repair_design -slew_margin $margin -cap_margin $margin
   foreach port $ports {
     set_case_analysis 0 [get_ports $port]
   }

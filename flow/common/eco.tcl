@@ -30,7 +30,7 @@ if {$eco_repair && ($setup_before < 0 || $hold_before < 0 || $electrical > 0)} {
     dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
   global_route -start_incremental
-  repair_electrical
+  repair_electrical 0
   repair_timing -setup -skip_pin_swap
   hold_repair 2 5
   detailed_placement

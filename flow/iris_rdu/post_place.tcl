@@ -26,11 +26,16 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set sram_clock_early_ps 50
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_buffer_ps 20
 
 # Repair after the tree and after global routing. test_mode is held low in the functional
 # constraints, and its net crosses the die to the reset bypasses and clock gates (run T7 left
 # it unbuffered, with 2.8 ns of slew after placement).
 set repair_free_ports {test_mode}
+# Run T8's incremental global route stopped in repair_timing with GRT-0229 (usage 65535 on one
+# edge), so the top routes again in full after repair
+set grt_incremental 0
 set setup_margin_ps 10
 set hold_margin_ps 5
 

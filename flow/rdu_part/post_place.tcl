@@ -26,6 +26,9 @@ set sram_clock_early_ps 50
 # in flat timing than alone, so the block keeps that much over the specification's margin.
 set setup_margin_ps 10
 set hold_margin_ps 8
+# Run P9's extracted wires left 6 pins up to 16% over the slew limit, and its ECO round then
+# stopped in the detailed router (DRT-1231), so the margin is taken before the route
+set repair_slew_margin 20
 
 # Routing
 set route_adjustment 0.25
