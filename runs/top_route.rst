@@ -310,3 +310,66 @@ SLVT for the assembled block, and ``make check-channels`` 9.936 um. Neither
 ``make check-macro-power`` nor ``make ir-map`` could judge the top, because
 its power and ir checks did not run. Each miss has its row in
 signoff/pending.
+
+Run T8: SRAM clocks below their own net, with a buffer each
+-----------------------------------------------------------
+
+Run T8 rebuilt the top from its floorplan on views of P9's clock-tree
+database (``PART_ABSTRACT_DIR=build/iris_rdu/abstract_p9``, a copy of the
+partition views from ``make abstract-cts-part``), with ``TOP_CORES=6``, and
+stopped after the global route. It carries the procedure that hangs each SRAM
+clock pin only on nets below its own net, ``test_mode`` freed while
+``repair_design`` runs, and the chains balanced to one flop (1,244 or 1,245
+top flops a chain).
+
+The first try, at commit f21cf88, hung all 16 SRAMs below ``clk``, but it
+put up to six SRAM clock pins (25 fF each) on one tree net. Those nets
+switched late, and so did every leaf below them::
+
+  clk  slow  9955 sinks  min 346.2  mean 387.9  max 545.5  skew 199.3 ps
+  clkbuf_leaf_27_clk_regs/Y  155.3 ps (fast corner), below an SRAM-loaded net
+  Clock tree: setup WNS -58.2 ps, hold WNS -105.0 ps
+
+Its global route then stopped in the setup repair with ``[ERROR GRT-0229]
+Vertical edge usage exceeds the maximum allowed. (23, 226) usage=65535``. The
+same stage with a plain ``repair_design`` stopped the same way, so the
+incremental router fails here whatever the repair does. At commit d703c00
+each SRAM gets a ``BUFx4`` beside it, hung 20 ps earlier than before, and the
+top routes again in full after the global-route repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - f21cf88
+     - d703c00
+   * - ``clk`` skew after the tree, slow / fast, ps
+     - 199.3 / 136.7
+     - 120.4 / 92.7
+   * - SRAM clock pin latency, slow, ps
+     - 356 to 510
+     - 375 to 425
+   * - hold buffers at the tree
+     -
+     - 8,717
+   * - setup / hold WNS after the tree, ps
+     - -58.2 / -105.0
+     - -51.6 / +3.7
+   * - global-route overflow
+     - 0
+     - 0
+   * - setup WNS after global route, ps
+     - stopped (GRT-0229)
+     - -106.4 from ``scan_en``, -20.6 functional
+   * - hold WNS after global route, ps (fast)
+     -
+     - -39.3
+
+The worst setup paths in the flow's view start at ``scan_en``, which the
+flow leaves free and sign-off holds low. The worst functional ones are
+``mc3_ctrl_up`` into ``u_event_counters.link_up[3]`` (-20.6 ps) and the clock
+gate enables of the ingress registers from ``axi3_araddr``. Hold after the
+global route misses by up to 39.3 ps on paths between the ingress and the
+request switch, because the global-route repair may add only 10% more
+buffers. The top was not routed in this pass, because a detailed route of
+the top takes longer than the time left.
