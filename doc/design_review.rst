@@ -322,9 +322,11 @@ requirements and the changed specification alone.
        115 um, and the specification gives the scan ports no functional
        budget row.
      - minor
-     - Open. The real path is timed by the top's sign-off and by flat timing.
-       The budget split and the table row are still to be written.
-     - top sign-off (slack, func), flat timing
+     - No functional budget is needed, since the functional mode holds
+       ``scan_en`` low and no scan port then reaches a flop. The shift rows
+       of the port budget table cover both levels, and the top's sign-off
+       times the real hops in shift mode.
+     - top sign-off (slack, shift)
    * - U3
      - The last flop of each chain now drives ``scan_out`` over a short
        path, far from the clock root, with a minimum output delay of 0.

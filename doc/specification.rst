@@ -562,6 +562,15 @@ also at FF for hold. The uncertainty is 35 ps for setup and 10 ps for hold.
      - every port in scan shift
      - 4,000 ps of 10,000 ps
      - 6,000 ps
+   * - partition
+     - every port in scan shift
+     - 4,000 ps of 10,000 ps
+     - 6,000 ps
+
+The scan ports (``scan_in``, ``scan_out``) carry no functional path, because
+the functional mode holds ``scan_en`` low, so only the shift rows apply to
+them. In shift, a top chain's hops between partitions and into the top's
+segment are timed through the partitions' views by the top's sign-off.
 
 The partition's north ports are registered inside with at most buffering
 between pin and flop, and so is every top port. SRAM outputs are registered

@@ -231,3 +231,56 @@ the route.
 
 ``make scan-shift-part`` on the routed netlist passed: 8 chains of 1,197 or
 1,198 flops, 3,690 or 3,691 bits compared on each, no mismatch.
+
+Run P9: chains by clock gate, and a clean route
+-----------------------------------------------
+
+Run P9 is ``make handoff-part NUM_CORES=8`` from synthesis at commit bea8a23:
+the chains stitched by clock-gate group, every port buffered at placement,
+the detailed route let run to iteration 10, and the ECO repair round on. The
+grouped chains cut the hold buffers from about 7,400 (run P7) to 3,133
+(3,062 after the tree, 71 after the global route). The global route had no
+overflow (M2 43%, M3 43%), with setup +1.3 ps and hold +8.0 ps after repair.
+
+The router ended with no marker after its eighth iteration, in 1 h 12 min at
+a peak of 17.9 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Markers after it
+     - 20,161
+     - 4,107
+     - 3,242
+     - 148
+     - 7
+     - 2
+     - 2
+     - 0
+
+The ECO stage read setup +7.2 ps and hold +2.1 ps on the extracted wires,
+and six pins over the slew limit (worst 369.9 ps against 320 ps) on two
+nets. Each is an ``AO21x1`` that drives about 75 um of wire to an inverter
+and an ``XNOR2x2``. The repair round resized two cells and added two
+buffers, and its detailed route then stopped::
+
+  ECO: 9 nets to route again
+  [ERROR DRT-1231] Pin decision_reorder_slot\[1\]$_DFFE_PP_/SE does not have access point
+
+The same round with every unchanged cell locked in place stopped on the
+same pin, so the cause is not a moved neighbour. It was not found. The
+partition's check of its placed chains also failed on P9's chains (1,196 to
+1,198 flops, against at most one flop apart), so the chains are now
+balanced after the groups are dealt. From commit d703c00 the partition's
+repair holds slew and capacitance 20% below the limits before the route,
+so that the ECO round should find nothing to do. Run P10 rebuilt the
+partition with both changes.
