@@ -55,10 +55,10 @@ if {$eco_repair && ($setup_before < 0 || $hold_before < 0 || $electrical > 0)} {
   }
   puts "ECO: [dict size $touched] nets to route again"
   global_route -end_incremental
-  # Markers that the main route left are worked on again here, at up to 20 minutes an iteration
-  # on the partition, so the round routes the changed nets once and stops
-  detailed_route -output_drc $build/reports/eco_drc.rpt \
-    -droute_end_iter 1 -verbose 1
+  # The router works on the whole block again. In run P10 the 55 changed nets left 551 markers
+  # after its first iteration, so it runs to the level's last iteration, as the main route does.
+  detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 1 \
+    -droute_end_iter $route_end_iteration -verbose 1
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
