@@ -284,3 +284,73 @@ balanced after the groups are dealt. From commit d703c00 the partition's
 repair holds slew and capacitance 20% below the limits before the route,
 so that the ECO round should find nothing to do. Run P10 rebuilt the
 partition with both changes.
+
+Run P10: the partition signed off
+---------------------------------
+
+Run P10 is ``make handoff-part NUM_CORES=8`` from the floorplan at commit
+d703c00, with the ECO stage of commit 4cb2955 (see below): chains balanced to
+1,197 or 1,198 flops, and repair holding slew and capacitance 20% below the
+limits before the route. The tree took 2,760 hold buffers and the global
+route 36 more. The global route had no overflow, with setup +10.1 ps and
+hold +8.0 ps after repair. The router ended with no marker in 1 h 3 min at a
+peak of 17.6 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - Markers after it
+     - 19,260
+     - 3,872
+     - 3,223
+     - 163
+     - 5
+     - 0
+
+The extracted wires gave setup +7.7 ps, hold -2.0 ps on two endpoints, and
+two pins over the slew limit (326.7 ps), so the ECO round ran. It added one
+buffer and two hold buffers and routed 55 nets again, and the router left
+551 markers after its first iteration. The round then routed only two
+iterations, so the stage was stopped and the round now runs to the level's
+last iteration, as the main route does. Run again, it reached no marker
+after its seventh iteration (551, 515, 513, 11, 6, 6, 0) in 49 minutes (53 for the stage), with
+setup +7.6 ps and hold +4.9 ps afterwards.
+
+``signoff run signoff/rdu_part.toml -j 8 --record`` found every check
+passing, and failed only because the pending rows of the earlier misses
+(routing, drc, lvs, and the slew and port-buffer rules of electrical) had
+nothing left under them. With those rows removed the run was repeated, in
+about 10 minutes:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   SIGNOFF PASS rdu_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The deck ran on 36 of the die's 165 windows, which the command draws, so the
+other windows were not read. ``scripts/check_macro_power.py`` on this run
+gave 7.0 mW of SRAM power, with 0.018 mW more from switching of the SRAM
+output nets.
+
+Sign-off's figures are in runs/signoff.csv: setup +16.4 ps and hold +2.0 ps
+over every mode and corner, 21.93 mW, 6,432.6 um2 of cells. The SRAMs now
+count at their specified 7 mW, since the configuration names the views
+without internal and leakage power. ``make scan-shift-part`` passed on the
+final netlist (8 chains, 3,691 bits compared on each), and the SLVT share is
+16.61% (6,348 of 38,227 cells).
+
+.. image:: rdu_part_final.png
+
+The picture is the final database drawn by ``flow/common/picture.tcl`` at
+0.25 um a pixel, reduced to 600 pixels and 64 colours with ImageMagick's
+``convert``.

@@ -206,11 +206,54 @@ area, macros left out. Cell counts are from synthesis
      - 3,015 router markers, 380 deck errors (248 windows), 117 shorts
      - 7,180.9 (sign-off)
      - :doc:`top_route`
+   * - P9
+     - rdu_part
+     - bea8a23 (chains by clock gate, port buffers)
+     - detailed route; ECO round stopped (DRT-1231)
+     - 3,133 hold buffers after global route
+     - +7.2 (extracted, ECO stage)
+     - 0
+     - +2.1 (extracted, ECO stage)
+     - 0
+     - 0 router markers
+     -
+     - :doc:`partition_route`
+   * - T8
+     - iris_rdu
+     - d703c00 (SRAM clock buffers, views of P9's tree)
+     - global route
+     - 8,717 hold buffers after the tree
+     - -20.6 functional, -106.4 from ``scan_en`` (global route)
+     - -7,487
+     - -39.3 (global route)
+     - 0
+     -
+     -
+     - :doc:`top_route`
+   * - P10
+     - rdu_part
+     - d703c00, ECO stage of 4cb2955 (balanced chains, slew margin)
+     - hand-off, ``SIGNOFF PASS``
+     - 33,361 synthesized (sign-off), 38,227 after repair
+     - +16.4 (sign-off)
+     - 0
+     - +2.0 (sign-off)
+     - 0
+     - 0 router markers, drc and lvs clean (sign-off)
+     - 6,432.6 (sign-off)
+     - :doc:`partition_route`
 
 Continuous integration
 ----------------------
 
-``bash .ci/run`` on a clean clone of commit 510444f, with an empty build
+``bash .ci/run`` in a clean checkout of commit f7c471c, with an empty build
+folder and an empty HOME, passed all nine steps in about 22 minutes while the
+partition's detailed route (run P10) ran beside it at normal priority and CI
+at the lowest. The SRAM views (``make kit-libs``) are now the first step. The
+function checks took 407 s for ``rdu_part`` and 1,230 s for ``iris_rdu``, and
+the partition flow through placement 410 s.
+
+The record before it: ``bash .ci/run`` on a clean clone of commit 510444f, with an empty build
 folder and an empty HOME, passed all eight steps in about 24 minutes while the
 partition's detailed route ran beside it: the function checks, mutants and
 coverage of ``rdu_part`` (590 s) and of ``iris_rdu`` (1,434 s), the partition

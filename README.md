@@ -4,51 +4,50 @@ Iris-RDU is the read-deduplication and reorder unit of an HBM3 controller, in AS
 
 ![iris_rdu after its detailed route](runs/iris_rdu_final.png)
 
-The design is **not signed off**. The RTL is frozen (see below). In the first full pass both levels were routed, filled, streamed to GDS and given hand-off views, and `signoff run` completed whole on each: `SIGNOFF FAIL` on both. The detailed route of this pass stops after its second iteration, so both layouts still hold the router's markers (4,236 in the partition, 3,015 in the top), and with them shorts and deck errors. The top also has a clock-tree fault: 12 of its 16 reorder SRAMs were hung on gated clock nets, which changes the function. The flow script is fixed, but the top's layout has not been rebuilt with the fix yet.
+The partition `rdu_part` is signed off: the whole `signoff run signoff/rdu_part.toml` on run P10 ends in `SIGNOFF PASS` (27 checks passed, 7 not applicable). The top `iris_rdu`, and so the design, is **not signed off**. Its last whole sign-off run (T7, `SIGNOFF FAIL`) found its reorder SRAMs hung on gated clock nets. The top's flow is fixed and was rebuilt up to the global route (run T8), but it has not been routed or signed off again, and the picture above is still T7's layout.
 
 ## Targets and results
 
-Each figure names the run that made it. Runs P1 to P8 and T1 to T7 are recorded in [runs/runs.rst](runs/runs.rst), each with its commit. The layout figures of this pass come from P8 and T7, both built with the scripts of commit e739709, and from the whole `signoff run` of each level on those databases. The top's flow read partition views from the partition's clock-tree database, while its sign-off read P8's hand-off views. Bench figures come from the same sign-off runs.
+Each figure names the run that made it. Runs P1 to P10 and T1 to T8 are recorded in [runs/runs.rst](runs/runs.rst), each with its commit. Partition figures come from run P10 (scripts of commit 4cb2955) and its whole `signoff run`. Top figures come from run T7 (scripts of commit e739709) and its whole `signoff run`, which read the partition views of run P8, or from T8's global route where the row says so.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained read bandwidth (workload) | at least 3.8 beats per cycle | 3.8 | P8 sign-off, bench |
-| uncontended miss latency | at most 12 cycles | 9 | P8 sign-off, bench |
-| line and branch coverage | at least 90% each | pass at both levels | P8 and T7 sign-off, coverage |
-| mutants caught | the bars of the limits | pass at both levels | P8 and T7 sign-off, mutants |
-| partition cells (planned 22,000, limit 44,000) | | 33,361 synthesized, 42,309 placed after hold repair | P8 |
+| sustained read bandwidth (workload) | at least 3.8 beats per cycle | 3.8 | P10 sign-off, bench |
+| uncontended miss latency | at most 12 cycles | 9 | P10 sign-off, bench |
+| line and branch coverage | at least 90% each | pass at both levels | P10 and T7 sign-off, coverage |
+| mutants caught | the bars of the limits | pass at both levels | P10 and T7 sign-off, mutants |
+| partition cells (planned 22,000, limit 44,000) | | 33,361 synthesized, 38,227 with a signal pin after repair | P10 (sign-off, check-slvt) |
 | top own cells (planned 15,000, limit 30,000) | | 35,735 synthesized, 49,322 placed | T7 (check-slvt) |
-| partition utilization, outline | 56%, 4:3 | 55.9% of a 142.56 x 106.92 um core, die 144.72 x 109.08 um | P5 |
+| partition utilization, outline | 56%, 4:3 | 55.9% of a 142.56 x 106.92 um core, die 144.72 x 109.08 um | P10 |
 | channels between partitions | at most 10 um | 9.936 um | T7 (check-channels) |
-| partition setup and hold | slack not negative | setup +26.0 ps, hold +1.9 ps, every mode and corner | P8 sign-off |
-| top setup and hold, functional mode | slack not negative | setup -76.5 ps (60 endpoints), hold -11.7 ps slow, -24.2 ps fast | T7 sign-off |
-| top timing, shift mode | slack not negative | setup -4.08 ns from `rst_n` (3,261 endpoints) | T7 sign-off |
-| partition routing, DRC, LVS | clean | 4,236 router markers, 138 deck errors, 178 shorts | P8 sign-off |
+| partition setup and hold | slack not negative | setup +16.4 ps, hold +2.0 ps, every mode and corner | P10 sign-off |
+| top setup and hold, functional mode | slack not negative | setup -76.5 ps (60 endpoints), hold -24.2 ps; at T8's global route -20.6 ps and -39.3 ps | T7 sign-off, T8 |
+| top timing, shift mode | slack not negative | setup -4.08 ns from `rst_n` (3,261 endpoints); the shift constraints now hold both resets released, not yet run | T7 sign-off |
+| partition routing, DRC, LVS | clean | clean: no router marker, drc on the 36 windows drawn, no short | P10 sign-off |
 | top routing, DRC, LVS | clean | 3,015 router markers, 380 deck errors in the 248 windows read, 117 shorts | T7 sign-off |
-| equivalence with the RTL | equal | partition equal; top differs on 24 SRAM clock pins | P8, T7 sign-off |
-| gate-level simulation | every test passes | partition 24 of 24; top 12 of 24 | P8, T7 sign-off |
-| slew and capacitance | within the kit's limits | partition 40 pins over (worst 0.333 ns); top 478 pins over (worst 1.66 ns) | P8, T7 sign-off |
-| SLVT share | at most 28% of cells | partition 14.69%, top own 4.32%, assembled block 12.35% | P8, T7 (check-slvt) |
-| scan shift through every chain | no mismatch | pass on the routed netlists: partition 8 chains of 1,197 or 1,198; top 8 chains of 6,032 to 6,036 and the `reg_clk` chain of 79 | P8, T7 (scan-shift) |
-| four-state reset simulation | no control output unknown after reset | pass, 17 partition and 50 top outputs | four-state at da15dad |
-| flat timing of the assembled block | slack not negative | setup -76.6 ps (slow), hold -29.1 ps (slow) and -38.4 ps (fast) on top paths; inside each partition hold +18.7 ps (slow) and +1.9 ps (fast), as alone | T7 (flat-timing) |
-| static IR drop at 1.25 x virus power | at most 3% per rail | partition: sign-off's ir passed; top: not run, because the workload fails on the top's netlist | P8, T7 sign-off |
-| SRAM power of the power run | 7 mW per partition, 16 mW top | partition 14.69 mW, since the kit's Liberty adds 2.56 mW to each SRAM; top not measured, because its power run did not run | P8, T7 (check-macro-power) |
+| equivalence with the RTL | equal | partition equal; top differs on 24 SRAM clock pins | P10, T7 sign-off |
+| gate-level simulation | every test passes | partition 24 of 24; top 12 of 24 | P10, T7 sign-off |
+| slew and capacitance | within the kit's limits | partition within; top 478 pins over (worst 1.66 ns) | P10, T7 sign-off |
+| SLVT share | at most 28% of cells | partition 16.61%; top own 4.32% and assembled block 12.35% (with P8) | P10, T7 (check-slvt) |
+| scan shift through every chain | no mismatch | pass on the final netlists: partition 8 chains of 1,197 or 1,198 (P10); top 8 chains of 6,032 to 6,036 and the `reg_clk` chain of 79 (T7) | P10, T7 (scan-shift) |
+| four-state reset simulation | no control output unknown after reset | pass, 17 partition and 50 top outputs | CI at f7c471c |
+| flat timing of the assembled block | slack not negative | setup -76.6 ps (slow), hold -29.1 ps (slow) and -38.4 ps (fast) on top paths | T7 with P8 (flat-timing) |
+| static IR drop at 1.25 x virus power | at most 3% per rail | partition: sign-off's ir passed; top: not run, because the workload failed on T7's netlist | P10, T7 sign-off |
+| SRAM power of the power run | 7 mW per partition, 16 mW top | partition 7.0 mW (0.018 mW more from switching of the SRAM output nets); top not measured, because its power run did not run | P10 (check-macro-power) |
 
 ## What is closed and what is open
 
-Closed: the specification and interface (doc/), the protocol models (`make model`: no error), the RTL of both levels (frozen), the self-checking testbench with 90% coverage and the mutant bars met at both levels, constraints for the `func` and `shift` modes, the flow scripts of both levels from synthesis to hand-off views, and the project's own checks, each seen to fail on its bad case: floorplan and scan targets, four-state simulation, scan shift, flat timing, SLVT share, channel width, SRAM power and the assembled IR map. Sign-off passed at the partition in every check but routing, drc, lvs and electrical.
+Closed: the specification and interface (doc/), the protocol models (`make model`: no error), the RTL of both levels (frozen), the self-checking testbench with 90% coverage and the mutant bars met at both levels, constraints for the `func` and `shift` modes, the flow scripts of both levels from synthesis to hand-off views with a scan chain description, the partition's sign-off (run P10, `SIGNOFF PASS`), and the project's own checks, each seen to fail on its bad case: floorplan and scan targets, four-state simulation, scan shift, flat timing, SLVT share, channel width, SRAM power and the assembled IR map.
 
-Open, and the next work (each sign-off miss has its row in signoff/pending):
-- the top's reorder SRAMs must be hung on the ungated tree again, which takes the top's clock tree, route and hand-off once more (the fixed procedure in flow/common/clock.tcl has not run yet); the top's equiv, rtl, gatesim, power and ir misses follow from this fault;
-- both detailed routes must run to the end (P7 reached 9 markers by iteration 5 in 3.5 hours), and the ECO repair round must run, for the slew misses;
-- the partition's placement buffers no ports (14 ports fail the port-buffer rule);
-- the sign-off configurations name no Liberty view for the SRAMs, so the power run adds the kit's internal and leakage power to their specified figure (check-macro-power);
-- the top's clock tree leaves 82 ps of skew among its port registers and 125 ps of clock slew on 58 pins;
-- the top's hold misses sit on partition return-data inputs, because the top's tree was balanced to views of the partition's clock-tree database, not the routed one;
-- in the shift mode, `rst_n` reaches thousands of registers within the scan port budget, and misses by up to 4 ns;
-- the top's structure check names 4 constant outputs (`axiN_rresp[0]`, which is 0 for both OKAY and SLVERR) and 156 unread inputs (among them `axiN_araddr[63:32]`, which the specification leaves undecoded); both need entries with their reasons;
-- the partition's 4,798 scan-input hold buffers (clock-gate-grouped stitching, as at the top), the spread of the partitions' clock pins at the top, and review items U2, U4, V1 and V5;
+Open, and the next work (each sign-off miss of the top has its row in signoff/pending, from run T7):
+- the top must be routed, given its hand-off views and signed off again with the fixed SRAM clocks (run T8 reached the global route). Its detailed route took 2 h 43 min for two iterations in T7, which did not fit in this pass;
+- the top's equiv, rtl, gatesim, power and ir misses of T7 follow from the SRAM clock fault, and its structure misses are now listed with reasons (sign-off's structure check passes on T8's database);
+- the top's clock tree leaves 120 ps of register skew after the tree (T8, slow corner), and T7's sign-off found 82 ps of port-register skew against 55.6 ps;
+- the top's hold repair is balanced to views of the partition's clock-tree database, while sign-off reads the routed views (hold -24.2 ps in T7); its ECO stage should read the routed views;
+- the shift constraints now hold `rst_n` and `reg_rst_n` released, and `test_mode` is buffered by repair; neither has been through the top's sign-off yet;
+- the top's global-route repair stopped with GRT-0229 in the incremental router (T8), so the top now routes again in full after repair;
+- the partition's ECO round on run P9 stopped with DRT-1231 on a pin whose cell had not moved; its cause was not found, and P10 avoided it with a slew margin before the route;
+- review items W1 (no lock-up latch between partition chains), W4 (no capture protocol), W5, W6 and V5 are open (doc/design_review.rst);
 - the system rules of the interface (write ordering, controller reset only with `rst_n`) cannot be checked by the testbench, which has no write path and no second reset source.
 
 ## RTL freeze
