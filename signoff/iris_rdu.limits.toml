@@ -89,3 +89,9 @@ min = 3.8
 [[goal]]
 figure = "bench_miss_latency_cycles"
 max = 12
+
+# Outline of the frozen design (run T7): four partitions in a row with 10 um channels, the controller strip below
+# them and the 80 um top band above them, 619.06 x 194.40 um (120,345 um2); a ceiling
+[[goal]]
+figure = "die_area_um2"
+max = 120400

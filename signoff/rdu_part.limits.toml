@@ -32,3 +32,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# Outline at RTL freeze: 56% utilization of the frozen partition gives a 142.56 x 106.92 um core
+# in a 144.72 x 109.08 um die (15,786 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 15800
