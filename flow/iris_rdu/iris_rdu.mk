@@ -11,22 +11,29 @@ part_openroad = openroad -exit -no_init -threads $(NUM_CORES)
 top_sources = $(shell flow/common/design_files.py design.json)
 top_macro_libs := $(foreach macro,fakeregfile_64x64 fakeram7_64x256 fakeram_256x64 fakeram7_256x32,build/kit/$(macro).lib)
 
-# The partition's views for the top: its hand-off views from the routed database. CI, which
-# stops at placement, uses views of the placed partition (abstract-part). Another folder with
-# rdu_part.lef and rdu_part_{slow,typical,fast}.lib can stand in for them.
+# The partition's views for the top. Up to placement the top needs only the partition's LEF,
+# fixed at its floorplan, and a timing estimate: views of its clock-tree database
+# (PART_ABSTRACT_DIR), so that the top can be placed while the partition routes. From the clock
+# tree on, the top's tree, repair, ECO, hand-off and sign-off read the partition's hand-off views
+# from its routed database (PART_VIEWS_DIR). CI, which stops at placement, uses views of the
+# placed partition (abstract-part). Another folder with rdu_part.lef and
+# rdu_part_{slow,typical,fast}.lib can stand in for either.
 part_db := build/rdu_part/placed.odb
-PART_ABSTRACT_DIR ?= build/rdu_part/handoff
-export PART_ABSTRACT_DIR
+PART_ABSTRACT_DIR ?= $(top)/abstract_cts
+PART_VIEWS_DIR ?= build/rdu_part/handoff
+export PART_ABSTRACT_DIR PART_VIEWS_DIR
 part_views := $(PART_ABSTRACT_DIR)/rdu_part.lef $(PART_ABSTRACT_DIR)/rdu_part_slow.lib \
   $(PART_ABSTRACT_DIR)/rdu_part_fast.lib
-ifeq ($(PART_ABSTRACT_DIR),build/rdu_part/handoff)
-  part_views_target := views-part
-endif
+part_routed_views := $(PART_VIEWS_DIR)/rdu_part.lef $(PART_VIEWS_DIR)/rdu_part_slow.lib \
+  $(PART_VIEWS_DIR)/rdu_part_typical.lib $(PART_VIEWS_DIR)/rdu_part_fast.lib
 ifeq ($(PART_ABSTRACT_DIR),$(top)/abstract)
   part_views_target := abstract-part
 endif
 ifeq ($(PART_ABSTRACT_DIR),$(top)/abstract_cts)
   part_views_target := abstract-cts-part
+endif
+ifeq ($(PART_VIEWS_DIR),build/rdu_part/handoff)
+  part_routed_views_target := views-part
 endif
 top_tcl = flow/iris_rdu/setup.tcl flow/common/flow.tcl constraints/iris_rdu.func.sdc $(part_views)
 
@@ -89,11 +96,12 @@ power-sources-top: pdn-top
 	  $(top_openroad) -log $(top)/power_sources.log flow/iris_rdu/power_sources.tcl
 	cp $(top)/power_sources.toml signoff/iris_rdu.power_sources.toml
 
-top_late_tcl = $(top_tcl) flow/iris_rdu/post_place.tcl flow/common/corners.tcl
+top_late_tcl = $(top_tcl) flow/iris_rdu/post_place.tcl flow/common/corners.tcl $(part_routed_views)
 
-cts-top: place-top
-	$(top_stage) $(top)/cts.odb $(top)/placed.odb flow/common/cts.tcl flow/common/clock.tcl $(top_late_tcl) -- \
-	  env LEVEL=iris_rdu $(top_openroad) -log $(top)/cts.log flow/common/cts.tcl
+cts-top: place-top $(part_routed_views_target)
+	$(top_stage) $(top)/cts.odb $(top)/placed.odb flow/iris_rdu/cts.tcl flow/iris_rdu/clock_trunk.tcl \
+	  flow/common/clock.tcl $(top_late_tcl) -- \
+	  $(top_openroad) -log $(top)/cts.log flow/iris_rdu/cts.tcl
 
 grt-top: cts-top
 	$(top_stage) $(top)/grt.odb $(top)/cts.odb flow/common/global_route.tcl $(top_late_tcl) -- \

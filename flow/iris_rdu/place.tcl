@@ -13,7 +13,12 @@ buffer_all_ports {clk reg_clk}
 # The band is about a fifth full (cells and SRAMs), but at a target density of 0.65 the placer packed
 # the logic around the SRAMs in its middle, and global routing overflowed there (run T4). At 0.5
 # the logic spreads along the band.
-global_placement -timing_driven -routability_driven -density 0.5
+# One site of padding on each side of every cell. The first detailed-route pass of run T8 left
+# 20,415 markers, most of them end-of-line and short markers between neighbouring cells' pins on
+# M2, packed in the return crossbar's strip between the partitions and the SRAM row at 8 to 11
+# signal pins per um2. The band has room to spread them.
+set_placement_padding -global -left 1 -right 1
+global_placement -timing_driven -routability_driven -density 0.5 -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 # test_mode is freed while repair runs, since the resizer leaves a constant net bare
 unset_case_analysis [get_ports test_mode]

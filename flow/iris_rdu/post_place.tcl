@@ -2,6 +2,9 @@
 
 source [file dirname [info script]]/setup.tcl
 source $project/flow/common/corners.tcl
+
+# From the clock tree on, the partition's views are those of its routed database
+set abstract_dir [file normalize $::env(PART_VIEWS_DIR)]
 # Stages from the clock tree on: both corners, with the partition's view of each
 set design iris_rdu
 set level_sdc $top_sdc
@@ -11,6 +14,7 @@ proc open_stage {odb} {
     [dict create slow $abstract_dir/rdu_part_slow.lib fast $abstract_dir/rdu_part_fast.lib]]
   read_lef $abstract_dir/rdu_part.lef
   read_db $odb
+  set_placement_padding -global -left 1 -right 1
 }
 
 # Hardened blocks and the Liberty view that gives their insertion delay
@@ -21,13 +25,22 @@ set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 
 # Clock tree
+# The trunk's three levels give eight taps, one to each 77 um stretch of the band, and every
+# other tap stands over a partition's clock pin.
+set clock_trunk_levels 3
+set clock_trunk_buffer BUFx12f_ASAP7_75t_L
+set clock_trunk_segment_um 80
+set clock_feed_buffer BUFx8_ASAP7_75t_L
+set clock_pad_buffer BUFx4_ASAP7_75t_L
+set clock_balance_tolerance_ps 10
+set clock_gate_move_um 30
+set clock_large_gate 64
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set sram_clock_early_ps 50
 set sram_clock_buffer BUFx4_ASAP7_75t_L
-set sram_clock_buffer_ps 20
 
 # Repair after the tree and after global routing. test_mode is held low in the functional
 # constraints, and its net crosses the die to the reset bypasses and clock gates (run T7 left
@@ -41,14 +54,14 @@ set hold_margin_ps 5
 
 # Routing and fill
 set route_adjustment 0.25
-# Detailed routing stops after this many iterations. The top's first iteration took about 45
-# minutes on 6 threads (run T6), so this pass routes it once and leaves the markers to the next.
-set route_end_iteration 1
+# Detailed routing stops after this many iterations, as at the partition. Run T8's first
+# iteration took 25 minutes on 6 threads and left 20,415 markers of the kinds that the
+# partition's route clears (end-of-line and shorts between neighbouring pins on M2).
+set route_end_iteration 10
 # Fillers of every flavour: a row that holds RVT or SLVT cells needs their implant
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# ECO round on the routed database. This pass routes one iteration and keeps its markers, so a
-# repair round would route them all again (about 35 minutes on the partition); the ECO stage
-# then reports the extracted timing and keeps the routed database as it is.
-set eco_repair 0
+# ECO round on the routed database: repair at both corners on the extracted parasitics, then
+# route the changed nets to the last iteration
+set eco_repair 1

@@ -1,0 +1,569 @@
+# Clock distribution of the top: a buffered H-tree trunk along the band's foot, a sub-root for
+# each stretch of the band with a leaf tree below it, feeds to the partitions' clock pins from
+# the trunk's taps, and a balancing pass that hangs each clock gate and leaf buffer at the tree
+# net that brings its registers to the common target.
+
+proc clock_inst_create {name master x y input_net} {
+  set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create [block] ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# Band of the top: from the partitions' north edge to the core's north edge
+proc band_box {} {
+  set core [[block] getCoreArea]
+  set foot 0
+  foreach inst [macro_instances] {
+    if {[[$inst getMaster] getName] ne "rdu_part"} continue
+    set foot [expr {max($foot, [[$inst getBBox] yMax])}]
+  }
+  return [list [$core xMin] $foot [$core xMax] [$core yMax]]
+}
+
+# Trunk
+# The port's buffer drops to the band's foot, and a binary H-tree spreads along it to taps at
+# the centres of equal stretches of the band. Both branches of every node have the same wire
+# and the same buffers, and a branch longer than trunk_segment gets a repeater at its middle.
+# Returns the taps as {net x y} with the tap buffers' output nets.
+proc build_clock_trunk {port levels master segment_um} {
+  lassign [band_box] x_low foot x_high top
+  set trunk_y [expr {$foot + [dbu 2.7]}]
+  set port_net [[[block] findBTerm $port] getNet]
+  set port_box [[[[block] findBTerm $port] getBPins] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set root_net [clock_inst_create clock_trunk_root $master $port_x [expr {$top - [dbu 2.7]}] $port_net]
+
+  set width [expr {$x_high - $x_low}]
+  set centre [expr {$x_low + $width / 2}]
+  set nodes [list [list [clock_inst_create clock_trunk_0 $master $centre $trunk_y $root_net] $centre]]
+  set span [expr {$width / 2}]
+  for {set level 1} {$level <= $levels} {incr level} {
+    set span [expr {$span / 2}]
+    set next {}
+    set index 0
+    foreach node $nodes {
+      lassign $node net x
+      foreach side {-1 1} {
+        set child_x [expr {$x + $side * $span}]
+        set input $net
+        if {[um $span] > $segment_um} {
+          set input [clock_inst_create clock_trunk_${level}_${index}_repeater $master \
+            [expr {$x + $side * $span / 2}] $trunk_y $net]
+        }
+        set name [expr {$level == $levels ? "clock_tap_$index" : "clock_trunk_${level}_$index"}]
+        lappend next [list [clock_inst_create $name $master $child_x $trunk_y $input] $child_x]
+        incr index
+      }
+    }
+    set nodes $next
+  }
+  set taps {}
+  foreach node $nodes {
+    lassign $node net x
+    lappend taps [list $net $x $trunk_y]
+  }
+  puts "Clock trunk: [llength $taps] taps at [format %.1f [um $trunk_y]] um, [expr {$levels + 1}] levels below the port buffer"
+  return $taps
+}
+
+# Sub-roots
+# Every register and clock gate still on the port net moves to a sub-root of the tap whose
+# stretch holds it. A gate with more than large_gate registers gets a sub-root of its own class
+# in each stretch, since the tree behind it is two levels deeper than a small gate's (about
+# 110 ps against 60 in run T8), and each sub-root is then padded to the target as a whole.
+# A sub-root sits at its sinks' centre, so the leaf tree grows from there.
+proc build_sub_roots {port taps master large_gate} {
+  set port_net [[[block] findBTerm $port] getNet]
+  set by_root {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "clock_trunk_root"} continue
+    lassign [$iterm getAvgXY] found x y
+    set best 0
+    set index 0
+    foreach tap $taps {
+      if {abs([lindex $tap 1] - $x) < abs([lindex [lindex $taps $best] 1] - $x)} {
+        set best $index
+      }
+      incr index
+    }
+    set class small
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated ne "NULL" && [llength [$gated getITerms]] > $large_gate + 1} {
+        set class large
+      }
+    }
+    dict lappend by_root [list $best $class] [list $iterm $x $y]
+  }
+  set sub_roots {}
+  dict for {key sinks} $by_root {
+    lassign $key index class
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set tap_net [lindex [lindex $taps $index] 0]
+    set net [clock_inst_create clock_sub_root_${index}_$class $master $x $y $tap_net]
+    foreach sink $sinks {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend sub_roots [$net getName]
+    puts [format "Clock trunk: sub-root %d %s at (%.1f, %.1f) drives %d sinks" $index $class [um $x] [um $y] \
+      [llength $sinks]]
+  }
+  return $sub_roots
+}
+
+proc clock_gate_output_nets {} {
+  set nets {}
+  foreach inst [[block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
+# Partition clock pins
+# Each pin gets a buffer of its own beside it, on the nearest tap's input net, so that it
+# switches one stage after the tap.
+proc feed_partitions_from_taps {detached taps master} {
+  set feeds {}
+  foreach entry $detached {
+    lassign $entry inst_name pin_name old_net
+    set iterm [[[block] findInst $inst_name] findITerm $pin_name]
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    foreach tap $taps {
+      if {$best eq "" || abs([lindex $tap 1] - $x) < abs([lindex $best 1] - $x)} {
+        set best $tap
+      }
+    }
+    set tap_inst [[[lindex $best 0] getFirstOutput] getInst]
+    set tap_input [[$tap_inst findITerm A] getNet]
+    set name [string map {/ _ . _ [ _ ] _} $inst_name]_clock_feed
+    set net [clock_inst_create $name $master $x [expr {$y + [dbu 1.0]}] $tap_input]
+    $iterm connect $net
+    lappend feeds [list $inst_name $pin_name $name]
+    puts [format "Clock trunk: %s/%s fed by %s at (%.1f, %.1f) beside %s" $inst_name $pin_name $name \
+      [um $x] [um $y] [$tap_inst getName]]
+  }
+  return $feeds
+}
+
+# Latency of every register clock pin of a clock at the slow corner, by instance name
+proc register_latencies {clock skip} {
+  set latencies [::clock_arrival::latencies $skip]
+  set found {}
+  dict for {pin corners} [dict get $latencies $clock] {
+    set corner [expr {[dict exists $corners slow] ? "slow" : [lindex [dict keys $corners] 0]}]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    dict set found [$inst getName] [expr {[dict get $corners $corner] * 1e12}]
+  }
+  return $found
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Latency at the output of a net's driver, at the slow corner
+proc net_driver_latency {net clock} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  if {$pin eq ""} {
+    return ""
+  }
+  return [pin_latency_ps $pin $clock]
+}
+
+# Place of every register on the tree, by register name: the sub-root above it, the clock gate
+# above it (or "") and the buffers from the sub-root down to it
+proc register_places {} {
+  set places {}
+  foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match DFF* $master] && ![string match SDF* $master]} continue
+    set net [[$inst findITerm CLK] getNet]
+    set gate ""
+    set region ""
+    set path {}
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set driver_inst [$driver getInst]
+      set name [$driver_inst getName]
+      if {[string match clock_sub_root_* $name]} {
+        set region $name
+        break
+      }
+      if {[string match ICG* [[$driver_inst getMaster] getName]]} {
+        set gate $name
+      } else {
+        set path [linsert $path 0 $name]
+      }
+      set net [[clock_input_iterm $driver_inst] getNet]
+    }
+    if {$region ne ""} {
+      dict set places [$inst getName] [list $region $gate $path]
+    }
+  }
+  return $places
+}
+
+proc clock_input_iterm {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+# A pad buffer between an input and its net, beside the input's cell
+proc insert_clock_pad {iterm master} {
+  global clock_pad_count
+  if {![info exists clock_pad_count]} {
+    set clock_pad_count 0
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  set net [clock_inst_create clock_pad_$clock_pad_count $master $x $y [$iterm getNet]]
+  incr clock_pad_count
+  $iterm disconnect
+  $iterm connect $net
+}
+
+proc group_mean {latencies registers} {
+  set values {}
+  foreach register $registers {
+    if {[dict exists $latencies $register]} {
+      lappend values [dict get $latencies $register]
+    }
+  }
+  if {![llength $values]} {
+    return ""
+  }
+  return [mean_of $values]
+}
+
+# Balancing
+# The tree builder balances each sub-root's clock gates and its ungated registers as two trees
+# and does not weigh the gate and the tree behind it, so the ungated registers switch about
+# 100 ps before the gated ones, and a sub-root with more registers later than one with fewer.
+# Pads go in where a group is early: first ahead of the ungated tree of each sub-root, then
+# ahead of each sub-root, and last each clock gate moves to the net of its own sub-root's tree
+# that brings its registers nearest the target, or gets one pad of its own.
+proc balance_clock {clock skip target_ps tolerance_ps pad_master max_move_um} {
+  set places [register_places]
+  set groups {}
+  set shared {}
+  dict for {register place} $places {
+    lassign $place region gate path
+    if {$gate ne ""} {
+      foreach name $path {
+        dict set shared $name 1
+      }
+    }
+  }
+  set below_names {}
+  dict for {register place} $places {
+    lassign $place region gate path
+    if {$gate eq ""} {
+      dict lappend groups [list $region ungated] $register
+      foreach name $path {
+        if {![dict exists $shared $name]} {
+          dict set below_names $region $name 1
+          break
+        }
+      }
+    } else {
+      dict lappend groups [list $region gated] $register
+      dict lappend groups [list $region gate $gate] $register
+    }
+    dict lappend groups [list $region all] $register
+  }
+  set regions [lsort -unique [lmap key [dict keys $groups] {lindex $key 0}]]
+
+  # Ungated trees to the gated registers of their sub-root, then sub-roots to the target. Each
+  # round pads a group by its shortfall over the delay that one pad gave it in the last round.
+  foreach step {ungated sub-roots} {
+    set pad_delay {}
+    set last {}
+    for {set round 1} {$round <= 8} {incr round} {
+      detailed_placement
+      estimate_parasitics -placement
+      set latencies [register_latencies $clock $skip]
+      set padded 0
+      foreach region $regions {
+        if {$step eq "ungated"} {
+          if {![dict exists $groups [list $region gated]] || ![dict exists $groups [list $region ungated]]} continue
+          set goal [expr {[group_mean $latencies [dict get $groups [list $region gated]]] - $tolerance_ps / 2.0}]
+          set mean [group_mean $latencies [dict get $groups [list $region ungated]]]
+          set inputs [lmap name [dict keys [dict get $below_names $region]] {clock_input_iterm [[block] findInst $name]}]
+        } else {
+          set goal [expr {$target_ps - $tolerance_ps / 2.0}]
+          set mean [group_mean $latencies [dict get $groups [list $region all]]]
+          set inputs [list [[[block] findInst $region] findITerm A]]
+        }
+        if {[dict exists $last $region]} {
+          lassign [dict get $last $region] last_mean last_count
+          if {$last_count > 0 && $mean > $last_mean} {
+            dict set pad_delay $region [expr {($mean - $last_mean) / $last_count}]
+          }
+        }
+        if {$mean >= $goal} {
+          dict set last $region [list $mean 0]
+          continue
+        }
+        set delay [expr {[dict exists $pad_delay $region] ? [dict get $pad_delay $region] : 12.0}]
+        set count [expr {min(8, max(1, int(round(($goal - $mean) / $delay))))}]
+        puts [format "Clock balance: %s %s at %.1f ps for %.1f ps, %d inputs, %.1f ps a pad, %d pads" $step \
+          $region $mean $goal [llength $inputs] $delay $count]
+        foreach input $inputs {
+          for {set index 0} {$index < $count} {incr index} {
+            insert_clock_pad $input $pad_master
+          }
+        }
+        dict set last $region [list $mean $count]
+        incr padded [expr {$count * [llength $inputs]}]
+      }
+      puts "Clock balance: $step, round $round, $padded pads"
+      if {!$padded} break
+    }
+  }
+
+  # Clock gates within their sub-root's tree
+  for {set round 1} {$round <= 6} {incr round} {
+    detailed_placement
+    estimate_parasitics -placement
+    set latencies [register_latencies $clock $skip]
+    sta::worst_slack_cmd max
+    set candidates {}
+    foreach net [[block] getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set driver_inst [$driver getInst]
+      set name [$driver_inst getName]
+      if {![string match clkbuf* $name] && ![string match clock_sub_root_* $name]} continue
+      if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
+      set region ""
+      set walk $net
+      while {$walk ne "NULL"} {
+        set walk_driver [$walk getFirstOutput]
+        if {$walk_driver eq "NULL"} break
+        set walk_inst [$walk_driver getInst]
+        if {[string match clock_sub_root_* [$walk_inst getName]]} {
+          set region [$walk_inst getName]
+          break
+        }
+        if {![string match BUF* [[$walk_inst getMaster] getName]]} break
+        set walk [[$walk_inst findITerm A] getNet]
+      }
+      if {$region eq ""} continue
+      set latency [net_driver_latency $net $clock]
+      if {$latency eq ""} continue
+      lassign [$driver_inst getLocation] x y
+      dict lappend candidates $region [list $net $latency $x $y [llength [$net getITerms]]]
+    }
+
+    # Worst gates first. A net takes at most two new gates a round and keeps under 16 loads, and
+    # a gate moves at most max_move_um, so that no move slows the net that it joins by much.
+    set errors {}
+    dict for {key registers} $groups {
+      lassign $key region kind gate_name
+      if {$kind ne "gate"} continue
+      lappend errors [list $region $gate_name [expr {[group_mean $latencies $registers] - $target_ps}]]
+    }
+    set errors [lsort -decreasing -command {apply {{a b} {expr {abs([lindex $a 2]) < abs([lindex $b 2]) ? -1 : 1}}}} $errors]
+    set joined {}
+    set moved 0
+    set padded 0
+    set worst 0.0
+    foreach entry $errors {
+      lassign $entry region gate_name error
+      set gate [[block] findInst $gate_name]
+      set worst [expr {max($worst, abs($error))}]
+      if {abs($error) <= $tolerance_ps} continue
+      set input [$gate findITerm CLK]
+      set current [$input getNet]
+      set current_latency [net_driver_latency $current $clock]
+      if {$current_latency eq ""} continue
+      set wanted [expr {$current_latency - $error}]
+      lassign [$gate getLocation] x y
+      set best ""
+      if {[dict exists $candidates $region]} {
+        foreach candidate [dict get $candidates $region] {
+          lassign $candidate net latency cx cy loads
+          if {abs($latency - $wanted) > $tolerance_ps} continue
+          set taken [expr {[dict exists $joined $net] ? [dict get $joined $net] : 0}]
+          if {$taken >= 2 || $loads + $taken >= 16} continue
+          set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+          if {[um $distance] > $max_move_um} continue
+          if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $net $distance]
+          }
+        }
+      }
+      if {$best ne "" && [lindex $best 0] ne $current} {
+        $input disconnect
+        $input connect [lindex $best 0]
+        dict incr joined [lindex $best 0]
+        incr moved
+      } elseif {$best eq "" && $error < 0 && ![string match clock_pad_* [[[$current getFirstOutput] getInst] getName]]} {
+        insert_clock_pad $input $pad_master
+        incr padded
+      }
+    }
+    remove_idle_clock_buffers
+    puts [format "Clock balance: clock gates, round %d, worst gate %.1f ps from %.1f ps, %d moved, %d pads" \
+      $round $worst $target_ps $moved $padded]
+    if {!$moved && !$padded} break
+  }
+}
+
+# Tree buffers left without loads by the moves go, with their nets
+proc remove_idle_clock_buffers {} {
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [[block] getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      if {![string match clkbuf* [$inst getName]] && ![string match clock_pad_* [$inst getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+}
+
+# Pads on a partition's feed until its pin switches within tolerance_ps of target_ps or later
+proc pad_partition_feeds {feeds clock target_ps tolerance_ps pad_master} {
+  global clock_pad_count
+  foreach feed $feeds {
+    lassign $feed inst_name pin_name feed_name
+    for {set step 0} {$step < 12} {incr step} {
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set pin [get_pins $inst_name/$pin_name]
+      set latency [pin_latency_ps $pin $clock]
+      if {$latency >= $target_ps - $tolerance_ps} break
+      insert_clock_pad [[[block] findInst $feed_name] findITerm A] $pad_master
+    }
+    puts [format "Clock trunk: %s/%s at %.1f ps, target %.1f ps" $inst_name $pin_name $latency $target_ps]
+  }
+}
+
+# SRAM clock pins
+# Each SRAM gets a buffer beside it for both its clock pins, and the buffers of each stretch
+# hang on an SRAM sub-root of that stretch's tap, so that their wires load no register's tree.
+# Hung on the registers' sub-roots instead, sixteen 40 to 60 um wires made every register of
+# those sub-roots 70 ps later. Returns the SRAM sub-roots' nets.
+proc build_sram_roots {detached taps master buffer_master} {
+  set buffers {}
+  foreach entry $detached {
+    lassign $entry inst_name pin_name old_net
+    set iterm [[[block] findInst $inst_name] findITerm $pin_name]
+    if {![dict exists $buffers $inst_name]} {
+      lassign [$iterm getAvgXY] found x y
+      set name sram_clock_buffer_[dict size $buffers]
+      set net [clock_inst_create $name $buffer_master $x $y [[[block] findBTerm clk] getNet]]
+      dict set buffers $inst_name [list $name $x]
+    }
+    $iterm connect [[block] findNet [lindex [dict get $buffers $inst_name] 0]_net]
+  }
+  set by_tap {}
+  dict for {inst_name entry} $buffers {
+    lassign $entry name x
+    set best 0
+    set index 0
+    foreach tap $taps {
+      if {abs([lindex $tap 1] - $x) < abs([lindex [lindex $taps $best] 1] - $x)} {
+        set best $index
+      }
+      incr index
+    }
+    dict lappend by_tap $best [[block] findInst $name]
+  }
+  set roots {}
+  dict for {index insts} $by_tap {
+    set xs {}
+    set ys {}
+    foreach inst $insts {
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set net [clock_inst_create clock_sram_root_$index $master $x $y [lindex [lindex $taps $index] 0]]
+    foreach inst $insts {
+      set input [$inst findITerm A]
+      $input disconnect
+      $input connect $net
+    }
+    lappend roots [$net getName]
+  }
+  return $roots
+}
+
+# Pads ahead of each SRAM sub-root until its SRAMs' clock pins switch early_ps before the target
+proc pad_sram_roots {clock target_ps early_ps pad_master} {
+  set goal [expr {$target_ps - $early_ps}]
+  set delay 12.0
+  for {set round 1} {$round <= 8} {incr round} {
+    detailed_placement
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set by_root {}
+    foreach inst [macro_instances] {
+      if {[[$inst getMaster] getName] eq "rdu_part"} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set walk $net
+        while {$walk ne "NULL" && [$walk getFirstOutput] ne "NULL"} {
+          set driver [[$walk getFirstOutput] getInst]
+          if {[string match clock_sram_root_* [$driver getName]]} {
+            dict lappend by_root [$driver getName] \
+              [pin_latency_ps [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $clock]
+            break
+          }
+          set walk [[$driver findITerm A] getNet]
+        }
+      }
+    }
+    if {![dict size $by_root]} {
+      error "no SRAM clock pin below an SRAM sub-root"
+    }
+    set padded 0
+    set earliest ""
+    set latest ""
+    dict for {root_name values} $by_root {
+      set root [[block] findInst $root_name]
+      set mean [mean_of $values]
+      set earliest [expr {$earliest eq "" ? $mean : min($earliest, $mean)}]
+      set latest [expr {$latest eq "" ? $mean : max($latest, $mean)}]
+      if {$mean >= $goal - 5.0} continue
+      set count [expr {min(8, max(1, int(round(($goal - $mean) / $delay))))}]
+      for {set index 0} {$index < $count} {incr index} {
+        insert_clock_pad [$root findITerm A] $pad_master
+      }
+      incr padded $count
+    }
+    puts [format "Clock tree: SRAM roots, round %d, %.1f to %.1f ps for %.1f ps, %d pads" $round $earliest \
+      $latest $goal $padded]
+    if {!$padded} break
+  }
+}
