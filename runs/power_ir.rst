@@ -1,0 +1,136 @@
+Power and static IR drop
+========================
+
+Sign-off measures the power of each level on the bench's virus workload
+(``test=workload``) and then solves the static drop of each supply net at
+that power, with the net fed at ideal supplies over its own pins. For
+``rdu_part`` these are the 26 M6 straps of each rail, which the top's M7
+lands on. The specification allows 3% of the supply per rail at 1.25 times
+virus power for the assembled block. Static drop is linear in current, so
+that is 2.4% at virus power, and the levels share it as 0.6% inside the
+partition and 1.8% in the top. Those are the limits of each level's ir
+check. ``scripts/ir_map.py`` adds the two levels and scales the sum by 1.25
+for the hand-off.
+
+Run P10
+-------
+
+All partition figures come from the sign-off folder of run P10
+(``build/signoff/rdu_part``), written by
+``signoff run signoff/rdu_part.toml -j 8 --record``, the repeated run that
+ended in ``SIGNOFF PASS``. The worst drop per rail, its instance and the
+total power are that run's own items::
+
+  power  total     21.93 mW on the run test=workload,seed=1, mode func, corner TT
+  ir     drop/VSS  0.12057 % (at most 0.6), 0.844 mV at clkbuf_4_14__f_clk_regs (109.89, 83.16)
+  ir     drop/VDD  0.11429 % (at most 0.6), 0.8 mV at clkbuf_4_14__f_clk_regs (109.89, 83.43)
+
+The average drop, the drop at 1.25 times virus power and the picture come
+from ``python3 scripts/ir_table.py build/signoff/rdu_part --png
+runs/rdu_part_ir.png``, which reads the same run's ``ir/`` voltage files and
+``power/instances.tsv``. Worst and average are taken over the 38,229
+instances that draw current in the power table, as in
+``scripts/ir_map.py``. Percentages are of 0.7 V, the supply of the typical
+corner at which sign-off computes power, not of the 0.63 V slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level (run)
+     - Rail
+     - Worst drop at virus power
+     - Instance (x, y um)
+     - Average drop
+     - Total power
+     - Worst drop at 1.25 times virus power
+     - Limit at virus power
+   * - ``rdu_part`` (P10)
+     - VDD
+     - 0.800 mV (0.114%)
+     - ``clkbuf_4_14__f_clk_regs`` (109.89, 83.43)
+     - 0.106 mV
+     - 21.93 mW
+     - 1.000 mV (0.143%), partition alone
+     - 0.6%
+   * - ``rdu_part`` (P10)
+     - VSS
+     - 0.844 mV (0.121%)
+     - ``clkbuf_4_14__f_clk_regs`` (109.89, 83.16)
+     - 0.105 mV
+     - 21.93 mW
+     - 1.055 mV (0.151%), partition alone
+     - 0.6%
+   * - ``iris_rdu``
+     - VDD, VSS
+     - **not run yet**
+     -
+     -
+     -
+     -
+     - 1.8% (3% at 1.25 times for the assembled block)
+
+The 21.93 mW is 14.93 mW that the cells' Liberty gives (internal 9.85 mW,
+switching 4.96 mW, leakage 0.11 mW) plus the specified 7.0 mW of the three
+SRAMs. By group it is 7.64 mW sequential, 3.62 mW clock, 3.65 mW
+combinational and 7.02 mW macro. The partition uses about a fifth of its
+0.6% share on both rails.
+
+.. image:: rdu_part_ir.png
+
+The picture shows VDD on the left and VSS on the right, over the whole die
+at 0.5 um a pixel. Each 1.08 um bin takes the worst drop of the instance
+pins in it, in 12 colour bands from 0 (blue) to 0.844 mV (red), and the bar
+below runs over the same scale. Grey bins hold no instance pin. They are
+the three SRAMs (column map at the north-west, waiter records below it,
+burst entries at the south-east). A white open cross marks the worst
+instance. The map has no broad hot spot. The worst points are single
+leaf-level buffers of the register clock tree (``BUFx12f``, about 20 uW
+each), and only 39 instances on VDD and 43 on VSS are over 0.5 mV. The
+logic cell that shares the worst node (``_54706_`` on VDD, ``_44838_`` on
+VSS) draws almost nothing itself.
+
+Assembled figure
+----------------
+
+``scripts/ir_map.py`` cannot give a figure from the partition's files
+alone. It reads the top's sign-off folder first and stops there:
+
+.. code-block:: text
+
+   $ python3 scripts/ir_map.py --part build/signoff/rdu_part --out /tmp/ir_map_try
+   rule: static drop of the assembled block at 1.25 times virus power at most 3% of the supply on every rail (the top's drop at each rdu_part copy's supply pins plus the partition's own drop, times 1.25)
+   MISS: build/signoff/iris_rdu/report.json: no such file
+
+For each partition copy it adds the top's drop at that copy's supply pins
+to the partition's own worst drop over the instances that draw current, and
+scales the sum by 1.25. The partition's term alone is the 1.25 column of
+the table (1.000 mV on VDD, 1.055 mV on VSS). The top's term, and so the
+assembled figure and its check against 3%, has to wait for a whole sign-off
+run of the top. Its power and ir checks have not run since T7, because the
+workload failed on that netlist with the SRAM clock fault.
+
+Estimates and what was not checked
+----------------------------------
+
+Power and drop are estimates. Sign-off notes that the SRAMs draw only what
+their Liberty views and the specified macro power state, and the activity
+comes from a run without cell delays, so glitch power is left out.
+
+The burst-list SRAM is never enabled in the workload window. In the
+activity that sign-off applied (``activity/activity.tcl``),
+``u_burst_list.u_ram.u_macro`` has ``ce_in``, ``we_in``, its address and its
+read data constant, while the column map and the waiter SRAM run with
+``ce_in`` high 95% of the time. We did not trace the cause. The plan lets
+the arbiter forward a burst straight from the decision registers when its
+row list is empty, and every virus burst opens a new row, which would
+explain it. The macro still counts at its specified 2 mW, but the logic
+around it is quieter than in a virus that reaches it.
+
+The same macro has 0 W in ``power/instances.tsv``, because its view carries
+no power of its own and its outputs never switch, and the specified 2 mW is
+added afterwards. Both scripts therefore leave it out of the instances that
+draw current. The solver did load it with 2 mW, and its drop (0.326 mV on
+VDD, 0.361 mV on VSS) is below the worst, so no figure above changes.
+
+Current density was not judged (sign-off writes ``ir/*.current.csv`` and
+leaves it to us), and dynamic drop was not analysed.
