@@ -228,7 +228,7 @@ include flow/iris_rdu/iris_rdu.mk
 # Both levels from a clean checkout to GDS and hand-off views, then the signoff command on each
 # and the project's checks. It takes hours, so it runs outside CI; its failures are the next work.
 .PHONY: signoff
-signoff: handoff-part handoff-top power-sources-top
+signoff: handoff-part handoff-top power-sources-top clock-reports-top
 	scripts/signoff.sh
 
 # Continuous integration, as .ci/run calls it

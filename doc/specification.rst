@@ -413,14 +413,67 @@ register port. Every crossing between the two goes through the handshake of
 ``rdu_reg_port`` with two-flop synchronizers (``rdu_sync``). In scan shift both
 clocks run at 100 MHz.
 
-The flow holds the SRAM and partition clock pins back while the tree
-builder balances the registers and clock gates, and connects them afterwards.
-Each partition pin gets a buffer of its own beside it, fed from the ``clk``
-port net, because the builder balanced the whole top against a partition's
-insertion delay when it saw the pins (run T4 in *Runs*).
+The top's clock distribution is built by the flow's own clock stage, in
+this order. ``clk`` enters on the north edge at the middle of the die. A
+``BUFx12f`` beside the port drives a wire down to the band's foot, just
+above the partitions, where a buffered H-tree of three levels spreads along
+the band to eight taps. Both branches of every node have the same wire and
+the same buffers, and a branch longer than 80 um gets a repeater at its
+middle, so the eight taps switch within 1.5 ps of each other.
 
-The SRAM clock pins hang on the tree about 50 ps earlier than the registers
-around them. This covers most of the SRAMs' input hold. The read path can
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Place
+   * - Port buffer
+     - 1 ``BUFx12f``
+     - beside the ``clk`` pin, north edge
+   * - Trunk
+     - 1 + 2 + 4 ``BUFx12f`` nodes, 4 repeaters
+     - along the band's foot, 2.7 um above the partitions
+   * - Taps
+     - 8 ``BUFx12f``
+     - centres of eight equal stretches of the band
+   * - Partition feeds
+     - 4 ``BUFx8``
+     - beside each partition's ``clk`` pin, on the tap's input net
+   * - Sub-roots
+     - 1 ``BUFx12f`` for each stretch and class
+     - centre of their sinks
+   * - SRAM roots
+     - 1 ``BUFx12f`` for each stretch, 1 ``BUFx4`` beside each SRAM
+     - centre of the stretch's SRAMs
+
+Each partition's ``clk`` pin has a buffer of its own beside it, on the
+input net of the tap that stands over the pin, so the four pins switch
+together one stage after the trunk. The partitions' registers switch their
+insertion delay later (266 ps at the slow corner in the routed view of run
+P10), and that sum is the target of the top's own registers.
+
+Every register and clock gate of the top hangs on a sub-root of the tap
+whose stretch holds it. A clock gate with more than 64 registers gets a
+sub-root of its own class, because the tree behind it is two levels deeper
+than a small gate's (about 110 ps against 60 in run T8). The tree builder
+grows a leaf tree below each sub-root and below each clock gate, and the
+SRAMs' buffers hang on SRAM roots of their own, so that the SRAMs' long
+wires load no register's tree.
+
+The builder balances each sub-root's clock gates and its ungated registers
+as two trees, and the gates' own trees differ in depth. A balancing pass
+therefore puts pad buffers (``BUFx4``) ahead of each sub-root's ungated
+tree until it meets the gated registers of that sub-root, then ahead of
+each sub-root until its registers' mean meets the target, and ahead of each
+SRAM root until its SRAMs switch 50 ps before the target. The pass measures
+the delay of one pad in place before it adds more, and takes pads out again
+after an overshoot. The flow's clock report gives, after the tree and after
+the route, the register skew at the slow corner, each partition pin against
+its target, the insertion delay, the clock slew at every register clock pin
+at the typical corner, and the hold buffers by the unit that they feed.
+
+The SRAM clock pins switch about 50 ps earlier than the registers around
+them. This covers most of the SRAMs' input hold. The read path can
 afford it, because the SRAM output is registered in the macro (218 ps
 clock-to-output in the typical view, 240 ps with the 10% derate) and is used
 only through a register.

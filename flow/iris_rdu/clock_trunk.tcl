@@ -241,6 +241,25 @@ proc insert_clock_pad {iterm master} {
   $iterm connect $net
 }
 
+# Takes out the pad just ahead of an input, if there is one: its loads go back to its input net
+proc remove_clock_pad {iterm} {
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clock_pad_* [[$driver getInst] getName]]} {
+    return 0
+  }
+  set pad [$driver getInst]
+  set input_net [[$pad findITerm A] getNet]
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} continue
+    $load disconnect
+    $load connect $input_net
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+  return 1
+}
+
 proc group_mean {latencies registers} {
   set values {}
   foreach register $registers {
@@ -254,180 +273,118 @@ proc group_mean {latencies registers} {
   return [mean_of $values]
 }
 
-# Balancing
-# The tree builder balances each sub-root's clock gates and its ungated registers as two trees
-# and does not weigh the gate and the tree behind it, so the ungated registers switch about
-# 100 ps before the gated ones, and a sub-root with more registers later than one with fewer.
-# Pads go in where a group is early: first ahead of the ungated tree of each sub-root, then
-# ahead of each sub-root, and last each clock gate moves to the net of its own sub-root's tree
-# that brings its registers nearest the target, or gets one pad of its own.
-proc balance_clock {clock skip target_ps tolerance_ps pad_master max_move_um} {
-  set places [register_places]
-  set groups {}
-  set shared {}
-  dict for {register place} $places {
-    lassign $place region gate path
-    if {$gate ne ""} {
-      foreach name $path {
-        dict set shared $name 1
-      }
-    }
-  }
-  set below_names {}
-  dict for {register place} $places {
-    lassign $place region gate path
-    if {$gate eq ""} {
-      dict lappend groups [list $region ungated] $register
-      foreach name $path {
-        if {![dict exists $shared $name]} {
-          dict set below_names $region $name 1
-          break
-        }
-      }
-    } else {
-      dict lappend groups [list $region gated] $register
-      dict lappend groups [list $region gate $gate] $register
-    }
-    dict lappend groups [list $region all] $register
-  }
-  set regions [lsort -unique [lmap key [dict keys $groups] {lindex $key 0}]]
-
-  # Ungated trees to the gated registers of their sub-root, then sub-roots to the target. Each
-  # round pads a group by its shortfall over the delay that one pad gave it in the last round.
-  foreach step {ungated sub-roots} {
-    set pad_delay {}
-    set last {}
-    for {set round 1} {$round <= 8} {incr round} {
-      detailed_placement
-      estimate_parasitics -placement
-      set latencies [register_latencies $clock $skip]
-      set padded 0
-      foreach region $regions {
-        if {$step eq "ungated"} {
-          if {![dict exists $groups [list $region gated]] || ![dict exists $groups [list $region ungated]]} continue
-          set goal [expr {[group_mean $latencies [dict get $groups [list $region gated]]] - $tolerance_ps / 2.0}]
-          set mean [group_mean $latencies [dict get $groups [list $region ungated]]]
-          set inputs [lmap name [dict keys [dict get $below_names $region]] {clock_input_iterm [[block] findInst $name]}]
-        } else {
-          set goal [expr {$target_ps - $tolerance_ps / 2.0}]
-          set mean [group_mean $latencies [dict get $groups [list $region all]]]
-          set inputs [list [[[block] findInst $region] findITerm A]]
-        }
-        if {[dict exists $last $region]} {
-          lassign [dict get $last $region] last_mean last_count
-          if {$last_count > 0 && $mean > $last_mean} {
-            dict set pad_delay $region [expr {($mean - $last_mean) / $last_count}]
-          }
-        }
-        if {$mean >= $goal} {
-          dict set last $region [list $mean 0]
-          continue
-        }
-        set delay [expr {[dict exists $pad_delay $region] ? [dict get $pad_delay $region] : 12.0}]
-        set count [expr {min(8, max(1, int(round(($goal - $mean) / $delay))))}]
-        puts [format "Clock balance: %s %s at %.1f ps for %.1f ps, %d inputs, %.1f ps a pad, %d pads" $step \
-          $region $mean $goal [llength $inputs] $delay $count]
-        foreach input $inputs {
-          for {set index 0} {$index < $count} {incr index} {
-            insert_clock_pad $input $pad_master
-          }
-        }
-        dict set last $region [list $mean $count]
-        incr padded [expr {$count * [llength $inputs]}]
-      }
-      puts "Clock balance: $step, round $round, $padded pads"
-      if {!$padded} break
-    }
-  }
-
-  # Clock gates within their sub-root's tree
-  for {set round 1} {$round <= 6} {incr round} {
+# Pads ahead of each group's input until the mean latency of its registers lies within
+# tolerance_ps of target_ps. groups maps a name to {input-iterm registers}. The first pad of a
+# group measures what one pad gives there, later rounds add what the shortfall needs, and pads
+# come out again after an overshoot.
+proc pad_groups {label groups clock skip target_ps tolerance_ps pad_master} {
+  set pad_delay {}
+  set last {}
+  for {set round 1} {$round <= 10} {incr round} {
     detailed_placement
     estimate_parasitics -placement
     set latencies [register_latencies $clock $skip]
-    sta::worst_slack_cmd max
-    set candidates {}
-    foreach net [[block] getNets] {
-      if {[$net getSigType] ne "CLOCK"} continue
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} continue
-      set driver_inst [$driver getInst]
-      set name [$driver_inst getName]
-      if {![string match clkbuf* $name] && ![string match clock_sub_root_* $name]} continue
-      if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
-      set region ""
-      set walk $net
-      while {$walk ne "NULL"} {
-        set walk_driver [$walk getFirstOutput]
-        if {$walk_driver eq "NULL"} break
-        set walk_inst [$walk_driver getInst]
-        if {[string match clock_sub_root_* [$walk_inst getName]]} {
-          set region [$walk_inst getName]
-          break
-        }
-        if {![string match BUF* [[$walk_inst getMaster] getName]]} break
-        set walk [[$walk_inst findITerm A] getNet]
-      }
-      if {$region eq ""} continue
-      set latency [net_driver_latency $net $clock]
-      if {$latency eq ""} continue
-      lassign [$driver_inst getLocation] x y
-      dict lappend candidates $region [list $net $latency $x $y [llength [$net getITerms]]]
-    }
-
-    # Worst gates first. A net takes at most two new gates a round and keeps under 16 loads, and
-    # a gate moves at most max_move_um, so that no move slows the net that it joins by much.
-    set errors {}
-    dict for {key registers} $groups {
-      lassign $key region kind gate_name
-      if {$kind ne "gate"} continue
-      lappend errors [list $region $gate_name [expr {[group_mean $latencies $registers] - $target_ps}]]
-    }
-    set errors [lsort -decreasing -command {apply {{a b} {expr {abs([lindex $a 2]) < abs([lindex $b 2]) ? -1 : 1}}}} $errors]
-    set joined {}
-    set moved 0
     set padded 0
     set worst 0.0
-    foreach entry $errors {
-      lassign $entry region gate_name error
-      set gate [[block] findInst $gate_name]
-      set worst [expr {max($worst, abs($error))}]
-      if {abs($error) <= $tolerance_ps} continue
-      set input [$gate findITerm CLK]
-      set current [$input getNet]
-      set current_latency [net_driver_latency $current $clock]
-      if {$current_latency eq ""} continue
-      set wanted [expr {$current_latency - $error}]
-      lassign [$gate getLocation] x y
-      set best ""
-      if {[dict exists $candidates $region]} {
-        foreach candidate [dict get $candidates $region] {
-          lassign $candidate net latency cx cy loads
-          if {abs($latency - $wanted) > $tolerance_ps} continue
-          set taken [expr {[dict exists $joined $net] ? [dict get $joined $net] : 0}]
-          if {$taken >= 2 || $loads + $taken >= 16} continue
-          set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-          if {[um $distance] > $max_move_um} continue
-          if {$best eq "" || $distance < [lindex $best 1]} {
-            set best [list $net $distance]
-          }
+    dict for {name group} $groups {
+      lassign $group input registers
+      set mean [group_mean $latencies $registers]
+      if {$mean eq ""} continue
+      set worst [expr {max($worst, abs($mean - $target_ps))}]
+      if {[dict exists $last $name]} {
+        lassign [dict get $last $name] last_mean last_count
+        if {$last_count != 0 && ($mean - $last_mean) * $last_count > 0} {
+          dict set pad_delay $name [expr {($mean - $last_mean) / $last_count}]
         }
       }
-      if {$best ne "" && [lindex $best 0] ne $current} {
-        $input disconnect
-        $input connect [lindex $best 0]
-        dict incr joined [lindex $best 0]
-        incr moved
-      } elseif {$best eq "" && $error < 0 && ![string match clock_pad_* [[[$current getFirstOutput] getInst] getName]]} {
-        insert_clock_pad $input $pad_master
-        incr padded
+      if {![dict exists $pad_delay $name]} {
+        set count [expr {$mean < $target_ps - $tolerance_ps / 2.0 ? 1 : 0}]
+      } elseif {$mean > $target_ps + $tolerance_ps} {
+        set count [expr {-int(($mean - $target_ps) / [dict get $pad_delay $name])}]
+      } elseif {$mean < $target_ps - $tolerance_ps / 2.0} {
+        set count [expr {max(1, int(($target_ps - $mean) / [dict get $pad_delay $name]))}]
+      } else {
+        set count 0
       }
+      set done 0
+      for {set index 0} {$index < abs($count)} {incr index} {
+        if {$count > 0} {
+          insert_clock_pad $input $pad_master
+          incr done
+        } elseif {[remove_clock_pad $input]} {
+          incr done -1
+        }
+      }
+      dict set last $name [list $mean $done]
+      incr padded [expr {abs($done)}]
     }
     remove_idle_clock_buffers
-    puts [format "Clock balance: clock gates, round %d, worst gate %.1f ps from %.1f ps, %d moved, %d pads" \
-      $round $worst $target_ps $moved $padded]
-    if {!$moved && !$padded} break
+    puts [format "Clock balance: %s, round %d, worst group %.1f ps from %.1f ps, %d pads in or out" $label \
+      $round $worst $target_ps $padded]
+    if {!$padded} break
   }
+}
+
+# Balancing
+# The tree builder balances each sub-root's clock gates and its ungated registers as two trees
+# and does not weigh the gate and the tree behind it, so the ungated registers switched about
+# 100 ps before the gated ones in run T9, and a sub-root with more registers later than one with
+# fewer. Pads first bring each sub-root's gated registers (all of them where it has no gate) to
+# the target, then each clock gate and each leaf buffer of ungated registers on its own.
+proc balance_clock {clock skip target_ps tolerance_ps pad_master} {
+  set places [register_places]
+  set roots {}
+  set heads {}
+  dict for {register place} $places {
+    lassign $place region gate path
+    dict lappend roots [list $region [expr {$gate eq "" ? "ungated" : "gated"}]] $register
+    if {$gate ne ""} {
+      dict lappend heads [list $gate CLK] $register
+    } elseif {[llength $path]} {
+      dict lappend heads [list [lindex $path end] A] $register
+    }
+  }
+
+  set groups {}
+  foreach region [lsort -unique [lmap key [dict keys $roots] {lindex $key 0}]] {
+    set kind [expr {[dict exists $roots [list $region gated]] ? "gated" : "ungated"}]
+    dict set groups $region [list [[[block] findInst $region] findITerm A] [dict get $roots [list $region $kind]]]
+  }
+  pad_groups sub-roots $groups $clock $skip $target_ps $tolerance_ps $pad_master
+
+  # A leaf buffer that also drives clock gates keeps them, and its ungated registers move to a
+  # buffer of their own below it, since padding the leaf would make the gates late as well (run
+  # T9: 2,165 registers of small gates 60 to 90 ps late)
+  set groups {}
+  set split 0
+  dict for {key registers} $heads {
+    lassign $key name pin
+    set inst [[block] findInst $name]
+    if {$pin eq "A"} {
+      set net [[$inst findITerm Y] getNet]
+      set others 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ni $registers} {
+          incr others
+        }
+      }
+      if {$others} {
+        lassign [$inst getLocation] x y
+        set pad_name clock_pad_split_$split
+        set pad_net [clock_inst_create $pad_name $pad_master $x $y $net]
+        incr split
+        foreach register $registers {
+          set clock_pin [[[block] findInst $register] findITerm CLK]
+          $clock_pin disconnect
+          $clock_pin connect $pad_net
+        }
+        set inst [[block] findInst $pad_name]
+      }
+    }
+    dict set groups $name [list [$inst findITerm $pin] $registers]
+  }
+  puts "Clock balance: $split leaf buffers split from the clock gates that they drive"
+  pad_groups "gates and leaves" $groups $clock $skip $target_ps $tolerance_ps $pad_master
 }
 
 # Tree buffers left without loads by the moves go, with their nets
@@ -521,8 +478,9 @@ proc build_sram_roots {detached taps master buffer_master} {
 # Pads ahead of each SRAM sub-root until its SRAMs' clock pins switch early_ps before the target
 proc pad_sram_roots {clock target_ps early_ps pad_master} {
   set goal [expr {$target_ps - $early_ps}]
-  set delay 12.0
-  for {set round 1} {$round <= 8} {incr round} {
+  set delays {}
+  set last {}
+  for {set round 1} {$round <= 10} {incr round} {
     detailed_placement
     estimate_parasitics -placement
     sta::worst_slack_cmd max
@@ -555,11 +513,19 @@ proc pad_sram_roots {clock target_ps early_ps pad_master} {
       set mean [mean_of $values]
       set earliest [expr {$earliest eq "" ? $mean : min($earliest, $mean)}]
       set latest [expr {$latest eq "" ? $mean : max($latest, $mean)}]
+      if {[dict exists $last $root_name]} {
+        lassign [dict get $last $root_name] last_mean last_count
+        if {$last_count > 0 && $mean > $last_mean} {
+          dict set delays $root_name [expr {($mean - $last_mean) / $last_count}]
+        }
+      }
+      dict set last $root_name [list $mean 0]
       if {$mean >= $goal - 5.0} continue
-      set count [expr {min(8, max(1, int(round(($goal - $mean) / $delay))))}]
+      set count [expr {[dict exists $delays $root_name] ? max(1, int(($goal - $mean) / [dict get $delays $root_name])) : 1}]
       for {set index 0} {$index < $count} {incr index} {
         insert_clock_pad [$root findITerm A] $pad_master
       }
+      dict set last $root_name [list $mean $count]
       incr padded $count
     }
     puts [format "Clock tree: SRAM roots, round %d, %.1f to %.1f ps for %.1f ps, %d pads" $round $earliest \

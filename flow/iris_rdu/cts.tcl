@@ -56,7 +56,7 @@ puts [format "Clock trunk: partition pins at %s ps, insertion %.1f ps, registers
 
 # Balancing, the SRAM clock pins early for their input hold, then the partitions' pins to the
 # target less their insertion delay
-balance_clock clk $macro_masters $target $clock_balance_tolerance_ps $clock_pad_buffer $clock_gate_move_um
+balance_clock clk $macro_masters $target $clock_balance_tolerance_ps $clock_pad_buffer
 pad_sram_roots clk $target $sram_clock_early_ps $clock_pad_buffer
 pad_partition_feeds $feeds clk [expr {$target - $insertion}] $clock_balance_tolerance_ps $clock_pad_buffer
 detailed_placement

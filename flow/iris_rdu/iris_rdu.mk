@@ -142,3 +142,13 @@ handoff-top: gds-top views-top
 	  PICTURE_RESOLUTION=0.5 openroad -exit -no_init -threads 4 -log $(top)/picture.log flow/common/picture.tcl
 
 top: handoff-top power-sources-top
+
+# Clock reports of the top after the tree (estimated wires) and after the route (extracted)
+.PHONY: clock-reports-top
+clock-reports-top: outputs-top
+	CLOCK_REPORT_DB=$(top)/cts.odb CLOCK_REPORT_OUT=$(top)/reports/clock_cts.txt \
+	  openroad -exit -no_init -threads 2 -log $(top)/clock_report_cts.log flow/iris_rdu/clock_report.tcl
+	CLOCK_REPORT_DB=$(top)/final.odb CLOCK_REPORT_SPEF=$(top)/final.spef CLOCK_REPORT_OUT=$(top)/reports/clock_final.txt \
+	  openroad -exit -no_init -threads 2 -log $(top)/clock_report_final.log flow/iris_rdu/clock_report.tcl
+
+top: clock-reports-top

@@ -33,7 +33,6 @@ set clock_trunk_segment_um 80
 set clock_feed_buffer BUFx8_ASAP7_75t_L
 set clock_pad_buffer BUFx4_ASAP7_75t_L
 set clock_balance_tolerance_ps 10
-set clock_gate_move_um 30
 set clock_large_gate 64
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
