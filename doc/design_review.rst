@@ -513,3 +513,137 @@ alone.
      - No change. Sign-off compares the netlists with ``scan_en`` held low
        and the scan ports listed as inserted at layout.
      - sign-off equiv on both levels
+
+Review of the top clock distribution
+------------------------------------
+
+The top's clock tree was redesigned (section Clocks of the specification):
+a buffered H-tree trunk to eight taps, partition pins fed beside the taps,
+sub-roots by stretch and gate size, SRAM roots of their own, and a pass that
+pads each group of registers to one target. The change was reviewed from the
+requirements and the changed sections (Clocks, Resets, Scan, Timing budget)
+alone. Figures in the failing cases are the review's own estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - R1
+     - Balanced at the slow corner only, while hold is signed off at the
+       fast one. Pads are mostly cell delay and the partition's tree is
+       partly wire, so at the fast corner the top could run about 20 ps
+       early against the partition's registers.
+     - major
+     - The clock report now gives skew and partition pins at the fast
+       corner too. Run T9 after the tree: skew 43.0 ps, pins within 0.6 ps
+       of the fast target.
+     - clock report (fast), top sign-off hold, flat timing
+   * - R2
+     - On-chip variation on the long non-common clock paths across the
+       top-partition boundary (about 290 ps a side below the last common
+       trunk node) costs about 30 ps of setup and hold that no budget
+       keeps back.
+     - major
+     - Open. The constraints derate clock paths by 5% and sign-off credits
+       the common path. Flat timing across the hierarchy is the check.
+     - flat timing (both corners), top sign-off
+   * - R3
+     - Port budgets could count from the clock pin and ignore the
+       block's insertion delay.
+     - major
+     - The top's constraints count every port budget from the mean
+       register arrival of the built tree, so the budgets follow the
+       insertion delay.
+     - top sign-off (ports)
+   * - R4
+     - The target rests on one run's insertion delay. A rebuilt partition
+       would leave the top unbalanced, and a much shallower one could not
+       be matched, since pads only add delay.
+     - major
+     - The clock stage reads the insertion delay from the partition's
+       current routed view, and make rebuilds the top's tree when that view
+       changes. Pads ahead of the partition feeds exist. A partition below
+       about 155 ps is not handled.
+     - clock report (pins against target)
+   * - R5
+     - A BUFx4 pad is 12 to 25 ps once legalized, coarser than the
+       tolerance, and the first pad's delay differs from the next.
+     - minor
+     - Each group measures its own pad in place, and pads come out again
+       after an overshoot. The tolerance is 10 ps.
+     - clock report (registers more than 25 ps from the mean)
+   * - R6
+     - Balancing sub-roots by their mean leaves the spread between small
+       and large gates' trees.
+     - major
+     - Each clock gate and each leaf of ungated registers is padded on its
+       own after the sub-roots, and large gates have sub-roots of their
+       own. Run T9: 42 of 9,955 registers more than 25 ps from the mean.
+     - clock report
+   * - R7
+     - Balanced on placement estimates, checked against a routed target,
+       never trimmed after the route.
+     - major
+     - Open. The clock report runs on the final database with its
+       extraction, but no trim step follows.
+     - clock report (final)
+   * - R8
+     - The SRAMs' 50 ps early clock is set at the slow corner and shrinks at
+       the fast one, and the SRAMs have a typical view only.
+     - minor
+     - Open. Sign-off times the SRAM pins at both corners with the SRAMs'
+       10% derate. Figures at SRAM pins are estimates.
+     - top sign-off (hold at SRAM pins)
+   * - R9
+     - The 60 ps clock slew limit is reported but not enforced while the
+       tree is built. A gate driving 20 flops over 40 um can reach 120 ps.
+     - major
+     - Open. Run T9 after the tree: 27 of 10,056 register clock pins over
+       60 ps at the typical corner, worst 94.4 ps.
+     - clock report (typical), top sign-off (clocks)
+   * - R10
+     - IR drop slows the top's pads and the partition's tree by different
+       amounts, and spreading buffers to clear a hot spot moves the
+       balance.
+     - minor
+     - Open. No grid change has been made since the tree.
+     - top sign-off (ir), clock report after any grid change
+   * - R11
+     - A gate whose registers span several stretches has a long leaf tree
+       and a short common path with the partition below it.
+     - minor
+     - Open. Gates are not cloned. The clock report's spread is the
+       measure.
+     - clock report, flat timing
+   * - R12
+     - Scan hops between stretches and between partitions share only trunk
+       nodes, and the shift budgets add up to more than the period.
+     - major
+     - Open, with W1. Sign-off times shift mode on the routed top.
+     - top sign-off (shift)
+   * - R13
+     - Enable paths of large gates lose the gate's early clock, and no
+       budget covers them.
+     - minor
+     - Sign-off times the clock-gating checks. No budget row was added.
+     - top sign-off (slack)
+   * - R14
+     - The Clocks section claimed four repeaters and a 1.5 ps tap spread
+       that the geometry does not give.
+     - minor
+     - Corrected to two repeaters and the measured pin spread.
+     - this section
+   * - R15
+     - The plan is silent on the block's insertion delay for integration,
+       the ``reg_clk`` tree, clock routing rules and acceptance limits of
+       the balancing pass.
+     - minor
+     - Partly open. The insertion delay is in the clock report and the
+       hand-off views, and ``reg_clk`` is a stock tree of 81 registers
+       (2.9 ps of skew in run T9).
+     - clock report, hand-off views

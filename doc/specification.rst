@@ -419,7 +419,10 @@ this order. ``clk`` enters on the north edge at the middle of the die. A
 above the partitions, where a buffered H-tree of three levels spreads along
 the band to eight taps. Both branches of every node have the same wire and
 the same buffers, and a branch longer than 80 um gets a repeater at its
-middle, so the eight taps switch within 1.5 ps of each other.
+middle. On the 617 um core that is one repeater on each of the two
+first-level branches (155 um), none on the 77 um and 39 um branches below.
+In run T9 the four partition pins, one stage after four of the taps,
+switched within 1.0 ps of each other at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -431,7 +434,7 @@ middle, so the eight taps switch within 1.5 ps of each other.
      - 1 ``BUFx12f``
      - beside the ``clk`` pin, north edge
    * - Trunk
-     - 1 + 2 + 4 ``BUFx12f`` nodes, 4 repeaters
+     - 1 + 2 + 4 ``BUFx12f`` nodes, 2 repeaters
      - along the band's foot, 2.7 um above the partitions
    * - Taps
      - 8 ``BUFx12f``
@@ -467,10 +470,42 @@ tree until it meets the gated registers of that sub-root, then ahead of
 each sub-root until its registers' mean meets the target, and ahead of each
 SRAM root until its SRAMs switch 50 ps before the target. The pass measures
 the delay of one pad in place before it adds more, and takes pads out again
-after an overshoot. The flow's clock report gives, after the tree and after
-the route, the register skew at the slow corner, each partition pin against
-its target, the insertion delay, the clock slew at every register clock pin
-at the typical corner, and the hold buffers by the unit that they feed.
+after an overshoot. Before the clock stage runs, the partition's insertion
+delay is read from its current routed view, so a rebuilt partition moves the
+target with it.
+
+The flow's clock report gives, after the tree and after the route, the
+register latency and skew and each partition pin against its target at the
+slow and the fast corner, the clock slew at every register clock pin at the
+typical corner, and the hold buffers by the unit that they feed. After the
+tree of run T9 it read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run T9, after the tree)
+     - Slow
+     - Fast
+     - Limit
+   * - Register latency, mean
+     - 518.4 ps
+     - 322.1 ps
+     -
+   * - Register skew
+     - 57.6 ps
+     - 43.0 ps
+     - 50 ps
+   * - Partition pins against target
+     - -6.6 to -7.6 ps
+     - +0.3 to -0.6 ps
+     - 15 ps
+   * - Hold buffers after the tree
+     - 1,583
+     -
+     -
+
+At the typical corner 27 of 10,056 register clock pins had more than 60 ps
+of clock slew (worst 94.4 ps, in the return crossbar's input registers).
 
 The SRAM clock pins switch about 50 ps earlier than the registers around
 them. This covers most of the SRAMs' input hold. The read path can

@@ -373,3 +373,100 @@ global route misses by up to 39.3 ps on paths between the ingress and the
 request switch, because the global-route repair may add only 10% more
 buffers. The top was not routed in this pass, because a detailed route of
 the top takes longer than the time left.
+
+Run T9: a designed clock distribution
+-------------------------------------
+
+Run T9 rebuilt the top from its floorplan on the views of P10's clock-tree
+database for placement (``PART_ABSTRACT_DIR``, the new default) and on P10's
+routed hand-off views from the tree on (``PART_VIEWS_DIR``), with
+``TOP_CORES=6``. It carries the clock distribution of the specification's
+Clocks section and one site of cell padding at placement.
+
+Where the detailed router's markers sat
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before T9, one detailed-route iteration of T8's global-routed database ran
+as a probe (``detailed_route -droute_end_iter 0`` on 6 threads: 25 min 20 s,
+peak 21.3 GB). ``scripts/route_markers.py`` read its marker report with the
+macro boxes from ``scripts/route_markers_regions.tcl``::
+
+  markers 20,415: Recheck 6,678, Lef58EolKeepOut 6,309, Short 3,350,
+    Metal Spacing 2,124, Lef58SpacingEndOfLine 1,304, cut rules 650
+  by layer: M2 11,303 (55%), M3 4,791, M4 2,596, M5 547, M6 498
+  by region: over a partition 0, partition edges 840, channels 2,
+    SRAM row 4,693, band 14,869
+  x 200 to 420 um: 17,929 (88%); strip x 260-380, y 114-138: 6,832 (34%)
+
+The markers are the pin-access kinds that the partition's own first
+iteration also leaves (19,260 there, the same mix), and they follow the
+cells: across 20 um bins their count correlates at 0.87 with signal pins.
+The densest strip is the return crossbar between the partitions' north
+edges and the SRAM row, with 1,036 of the top's 1,097 ``OA222x2`` muxes and
+8 to 11 signal pins per um2. T7's 70 minutes for that iteration against the
+probe's 25 do not come from the markers; T7 ran beside the partition. The
+fixes taken into T9 are one site of padding each side of every top cell
+(the band is about a fifth full) and fewer cells, since T8 had 8,717 hold
+buffers.
+
+Clock tree
+~~~~~~~~~~
+
+The stock tree of T8 had 13 to 15 levels from the port, and its spread came
+from above the clock gates: the gates' clock pins arrived between 243 and
+385 ps, while each gate's registers were within a few ps of each other.
+T9's tree went through four tries on the same placement before the stage
+was committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Change
+     - Registers after the tree, slow
+   * - 1
+     - trunk, sub-roots by stretch, pads per head and moves
+     - 420 to 959 ps (pads and SRAM wires on shared nets)
+   * - 2
+     - sub-roots by gate size, SRAM roots of their own
+     - 430 to 707 ps (pads sized before legalization overshot)
+   * - 3
+     - pads measured in place, removed after an overshoot
+     - 503 to 608 ps (leaves padded with the gates that they drive)
+   * - 4 (T9)
+     - ungated registers split from shared leaves
+     - 502.7 to 560.4 ps, mean 518.4
+
+The clock report of T9 after the tree (``flow/iris_rdu/clock_report.tcl``)::
+
+  slow   skew 57.6 ps, 42 of 9,955 registers more than 25 ps from the mean
+         partition pins 244.8 to 245.8 ps, target 252.4 ps
+  fast   skew 43.0 ps, partition pins within 0.6 ps of 157.9 ps
+  typical  27 of 10,056 register clock pins over 60 ps, worst 94.4 ps:
+         16 SRAM clock pins (a BUFx4 drives two 25 fF pins), 6 and 4 on two
+         return-crossbar leaves
+  hold buffers 1,583: ingress 805, return crossbar inputs 514,
+         reorder buffers 207, others 57
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T8
+     - T9
+   * - ``clk`` skew after the tree, slow / fast, ps
+     - 120.4 / 92.7
+     - 57.6 / 43.0
+   * - partition pins against target, slow, ps
+     - -124 to -11
+     - -7.6 to -6.6
+   * - hold buffers at the tree
+     - 8,717
+     - 1,583
+   * - functional setup WNS after the tree, ps
+     - -51.6
+     - -22.0
+
+The slew misses have a plain cause: the SRAM buffer is a ``BUFx4`` for
+50 fF. A larger SRAM buffer is the fix for the next run. The skew is 7.6 ps
+over the 50 ps goal at the slow corner.

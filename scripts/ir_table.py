@@ -12,10 +12,13 @@ from pathlib import Path
 import numpy
 from klayout import lay
 
+# The assembled map's own readers, so that both scripts take the same instances
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from ir_map import Miss, file_name, read_loads  # noqa: E402
+
 # Same scaling as scripts/ir_map.py: sign-off measures at virus power, the hand-off is at 1.25 times it
 SCALE = 1.25
 VOLTAGE_HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
-POWER_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 LOG_FIELDS = {"Total power": "W", "Supply voltage": "V", "Worstcase IR drop": "V", "Average IR drop": "V"}
 
 # Picture
@@ -29,14 +32,6 @@ RAMP = [(0.0, (30, 40, 120)), (0.25, (40, 120, 200)), (0.5, (60, 170, 90)), (0.7
 BACKGROUND = (240, 240, 240)
 EMPTY = (150, 150, 150)
 MARKER = (255, 255, 255)
-
-
-class Miss(Exception):
-    pass
-
-
-def file_name(net):
-    return re.sub(r"[^\w.!-]", "_", net)
 
 
 def need(path):
@@ -96,29 +91,6 @@ def read_log(path):
     if missing := [field for field in LOG_FIELDS if field not in figures]:
         raise Miss(f"{path}: no line for {', '.join(missing)}")
     return figures
-
-
-def read_loads(folder):
-    """Instances that draw current in the power table."""
-    path = need(folder / "power" / "instances.tsv")
-    loads = set()
-    with open(path, newline="") as stream:
-        reader = csv.reader(stream, delimiter="\t")
-        header = next(reader, None)
-        if header != POWER_HEADER:
-            raise Miss(f"{path}: header {header}, expected {POWER_HEADER}")
-        for number, row in enumerate(reader, 2):
-            try:
-                if len(row) != len(POWER_HEADER):
-                    raise ValueError
-                total = float(row[-1])
-            except ValueError:
-                raise Miss(f"{path} line {number}: cannot read {row}")
-            if total > 0:
-                loads.add(row[0])
-    if not loads:
-        raise Miss(f"{path}: no instance draws current")
-    return loads
 
 
 def read_voltages(path):

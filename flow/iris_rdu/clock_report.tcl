@@ -79,6 +79,7 @@ if {$corner eq "typical"} {
   set worst 0.0
   set worst_pin ""
   set pins 0
+  set over_by_driver {}
   foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
     incr pins
@@ -88,6 +89,8 @@ if {$corner eq "typical"} {
     }
     if {$slew > $slew_limit} {
       incr over
+      set driver [get_full_name [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]]
+      dict incr over_by_driver $driver
     }
   }
   if {!$pins} {
@@ -95,6 +98,9 @@ if {$corner eq "typical"} {
   }
   puts $out [format "%-44s %8d of %d" "register clock pins over $slew_limit ps" $over $pins]
   puts $out [format "%-44s %8.1f ps at %s" "worst register clock slew" $worst $worst_pin]
+  foreach {driver count} [lsort -stride 2 -index 1 -integer -decreasing $over_by_driver] {
+    puts $out [format "  %-60s %6d pins over" $driver $count]
+  }
   puts $out ""
 }
 

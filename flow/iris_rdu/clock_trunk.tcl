@@ -71,6 +71,19 @@ proc build_clock_trunk {port levels master segment_um} {
   return $taps
 }
 
+# Index of the tap nearest to x
+proc nearest_tap {taps x} {
+  set best 0
+  set index 0
+  foreach tap $taps {
+    if {abs([lindex $tap 1] - $x) < abs([lindex [lindex $taps $best] 1] - $x)} {
+      set best $index
+    }
+    incr index
+  }
+  return $best
+}
+
 # Sub-roots
 # Every register and clock gate still on the port net moves to a sub-root of the tap whose
 # stretch holds it. A gate with more than large_gate registers gets a sub-root of its own class
@@ -83,14 +96,7 @@ proc build_sub_roots {port taps master large_gate} {
   foreach iterm [$port_net getITerms] {
     if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "clock_trunk_root"} continue
     lassign [$iterm getAvgXY] found x y
-    set best 0
-    set index 0
-    foreach tap $taps {
-      if {abs([lindex $tap 1] - $x) < abs([lindex [lindex $taps $best] 1] - $x)} {
-        set best $index
-      }
-      incr index
-    }
+    set best [nearest_tap $taps $x]
     set class small
     set inst [$iterm getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -175,19 +181,6 @@ proc register_latencies {clock skip} {
 
 proc mean_of {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-
-# Latency at the output of a net's driver, at the slow corner
-proc net_driver_latency {net clock} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return ""
-  }
-  set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-  if {$pin eq ""} {
-    return ""
-  }
-  return [pin_latency_ps $pin $clock]
 }
 
 # Place of every register on the tree, by register name: the sub-root above it, the clock gate
@@ -443,14 +436,7 @@ proc build_sram_roots {detached taps master buffer_master} {
   set by_tap {}
   dict for {inst_name entry} $buffers {
     lassign $entry name x
-    set best 0
-    set index 0
-    foreach tap $taps {
-      if {abs([lindex $tap 1] - $x) < abs([lindex [lindex $taps $best] 1] - $x)} {
-        set best $index
-      }
-      incr index
-    }
+    set best [nearest_tap $taps $x]
     dict lappend by_tap $best [[block] findInst $name]
   }
   set roots {}

@@ -5,8 +5,11 @@ top := build/iris_rdu
 top_stage := flow/common/stage.sh
 # The top's own thread count, so that it can run beside the partition's stages without
 # changing their command lines
-TOP_CORES ?= $(NUM_CORES)
+TOP_CORES ?= 6
 top_openroad = openroad -exit -no_init -threads $(TOP_CORES)
+# The top's detailed route and ECO run after the partition's, alone on the machine
+TOP_ROUTE_CORES ?= 12
+top_route_openroad = openroad -exit -no_init -threads $(TOP_ROUTE_CORES)
 part_openroad = openroad -exit -no_init -threads $(NUM_CORES)
 top_sources = $(shell flow/common/design_files.py design.json)
 top_macro_libs := $(foreach macro,fakeregfile_64x64 fakeram7_64x256 fakeram_256x64 fakeram7_256x32,build/kit/$(macro).lib)
@@ -109,13 +112,13 @@ grt-top: cts-top
 
 route-top: grt-top
 	$(top_stage) $(top)/routed.odb $(top)/grt.odb flow/common/detail_route.tcl $(top_late_tcl) -- \
-	  env LEVEL=iris_rdu $(top_openroad) -log $(top)/route.log flow/common/detail_route.tcl
+	  env LEVEL=iris_rdu $(top_route_openroad) -log $(top)/route.log flow/common/detail_route.tcl
 
 eco-top: route-top
 	$(top_stage) $(top)/routed.spef $(top)/routed.odb flow/common/extract.tcl $(top_late_tcl) -- \
 	  env LEVEL=iris_rdu $(top_openroad) -log $(top)/extract.log flow/common/extract.tcl
 	$(top_stage) $(top)/final.odb $(top)/routed.odb $(top)/routed.spef flow/common/eco.tcl $(top_late_tcl) -- \
-	  env LEVEL=iris_rdu $(top_openroad) -log $(top)/eco.log flow/common/eco.tcl
+	  env LEVEL=iris_rdu $(top_route_openroad) -log $(top)/eco.log flow/common/eco.tcl
 
 outputs-top: eco-top
 	$(top_stage) $(top)/final.spef $(top)/final.odb flow/common/outputs.tcl constraints/iris_rdu.shift.sdc \
@@ -143,12 +146,18 @@ handoff-top: gds-top views-top
 
 top: handoff-top power-sources-top
 
-# Clock reports of the top after the tree (estimated wires) and after the route (extracted)
+# Clock reports of the top after the tree (estimated wires) and after the route (extracted), one
+# corner a session
 .PHONY: clock-reports-top
 clock-reports-top: outputs-top
-	CLOCK_REPORT_DB=$(top)/cts.odb CLOCK_REPORT_OUT=$(top)/reports/clock_cts.txt \
-	  openroad -exit -no_init -threads 2 -log $(top)/clock_report_cts.log flow/iris_rdu/clock_report.tcl
-	CLOCK_REPORT_DB=$(top)/final.odb CLOCK_REPORT_SPEF=$(top)/final.spef CLOCK_REPORT_OUT=$(top)/reports/clock_final.txt \
-	  openroad -exit -no_init -threads 2 -log $(top)/clock_report_final.log flow/iris_rdu/clock_report.tcl
+	@for corner in slow fast typical; do \
+	  CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_DB=$(top)/cts.odb CLOCK_REPORT_OUT=$(top)/reports/clock_cts_$$corner.txt \
+	    openroad -exit -no_init -threads 2 -log $(top)/clock_report_cts_$$corner.log flow/iris_rdu/clock_report.tcl \
+	    || exit 1; \
+	  CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_DB=$(top)/final.odb CLOCK_REPORT_SPEF=$(top)/final.spef \
+	    CLOCK_REPORT_OUT=$(top)/reports/clock_final_$$corner.txt \
+	    openroad -exit -no_init -threads 2 -log $(top)/clock_report_final_$$corner.log flow/iris_rdu/clock_report.tcl \
+	    || exit 1; \
+	done
 
 top: clock-reports-top
