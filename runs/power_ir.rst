@@ -60,14 +60,22 @@ corner at which sign-off computes power, not of the 0.63 V slow corner.
      - 21.93 mW
      - 1.055 mV (0.151%), partition alone
      - 0.6%
-   * - ``iris_rdu``
-     - VDD, VSS
-     - **not run yet**
-     -
-     -
-     -
-     -
-     - 1.8% (3% at 1.25 times for the assembled block)
+   * - ``iris_rdu`` (T9)
+     - VDD
+     - 8.105 mV (1.158%)
+     - ``sram_clock_buffer_6`` (289.36, 163.89)
+     - 2.043 mV
+     - 132.38 mW
+     - 10.817 mV (1.545%) assembled, at ``u_part0/_54706_``
+     - 1.8%
+   * - ``iris_rdu`` (T9)
+     - VSS
+     - 8.316 mV (1.188%)
+     - ``sram_clock_buffer_2`` (218.51, 164.16)
+     - 2.132 mV
+     - 132.38 mW
+     - 11.255 mV (1.608%) assembled, at ``u_part1/_44838_``
+     - 1.8%
 
 The 21.93 mW is 14.93 mW that the cells' Liberty gives (internal 9.85 mW,
 switching 4.96 mW, leakage 0.11 mW) plus the specified 7.0 mW of the three
@@ -89,25 +97,33 @@ each), and only 39 instances on VDD and 43 on VSS are over 0.5 mV. The
 logic cell that shares the worst node (``_54706_`` on VDD, ``_44838_`` on
 VSS) draws almost nothing itself.
 
-Assembled figure
-----------------
+Run T9 and the assembled figure
+-------------------------------
 
-``scripts/ir_map.py`` cannot give a figure from the partition's files
-alone. It reads the top's sign-off folder first and stops there:
+The top's figures come from ``signoff run signoff/iris_rdu.toml --only
+gatesim,power,ir -j 4 --out build/signoff_t9_b`` on run T9's final
+database, with P10's hand-off views for the partitions (each counted at its
+own 21.93 mW). Gate-level simulation passed all 24 runs, and power and ir
+passed. The table's top rows come from ``python3 scripts/ir_table.py
+build/signoff_t9_b --png runs/iris_rdu_ir.png``, and the assembled column
+from ``python3 scripts/ir_map.py --top build/signoff_t9_b --part
+build/signoff/rdu_part``::
 
-.. code-block:: text
+  VDD  u_part0 pins: top 9.817 mV, with the partition's own worst 10.817 mV (1.545%)
+  VSS  u_part1 pins: top 10.200 mV, with the partition's own worst 11.255 mV (1.608%)
+  top's own cells: VDD 10.131 mV (1.447%), VSS 10.395 mV (1.485%), at 1.25 times
+  PASS on both rails, against 21.000 mV (3%)
 
-   $ python3 scripts/ir_map.py --part build/signoff/rdu_part --out /tmp/ir_map_try
-   rule: static drop of the assembled block at 1.25 times virus power at most 3% of the supply on every rail (the top's drop at each rdu_part copy's supply pins plus the partition's own drop, times 1.25)
-   MISS: build/signoff/iris_rdu/report.json: no such file
+``python3 scripts/check_macro_power.py build/signoff/rdu_part
+build/signoff_t9_b`` passed as well: the top's SRAMs count 16.0 mW, with
+0.37 mW more from the switching of their output nets.
 
-For each partition copy it adds the top's drop at that copy's supply pins
-to the partition's own worst drop over the instances that draw current, and
-scales the sum by 1.25. The partition's term alone is the 1.25 column of
-the table (1.000 mV on VDD, 1.055 mV on VSS). The top's term, and so the
-assembled figure and its check against 3%, has to wait for a whole sign-off
-run of the top. Its power and ir checks have not run since T7, because the
-workload failed on that netlist with the SRAM clock fault.
+The top's worst cells are the SRAM clock buffers, ``BUFx4`` cells that
+drive two 25 fF clock pins each beside the SRAM row. The assembled drop is
+about half of its 3% and is made mostly in the top's grid, at the
+partitions' supply pins. No grid change is needed for it.
+
+.. image:: iris_rdu_ir.png
 
 Estimates and what was not checked
 ----------------------------------

@@ -242,6 +242,30 @@ area, macros left out. Cell counts are from synthesis
      - 0 router markers, drc and lvs clean (sign-off)
      - 6,432.6 (sign-off)
      - :doc:`partition_route`
+   * - T8 probe
+     - iris_rdu
+     - d703c00 (T8's database)
+     - one detailed-route iteration
+     -
+     -
+     -
+     -
+     -
+     - 20,415 router markers after iteration 0 (25 min 20 s on 6 threads)
+     -
+     - :doc:`top_route`
+   * - T9
+     - iris_rdu
+     - bbdc2af (designed clock distribution, cell padding, P10's routed views)
+     - detailed route, extraction
+     - 1,583 hold buffers after the tree
+     - -22.0 functional (tree); extracted: see record
+     -
+     - see record
+     - 0
+     - 0 router markers after iteration 7 (63.5 min on 12 threads, peak 24.7 GB)
+     -
+     - :doc:`top_route`
 
 Continuous integration
 ----------------------

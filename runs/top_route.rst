@@ -470,3 +470,63 @@ The clock report of T9 after the tree (``flow/iris_rdu/clock_report.tcl``)::
 The slew misses have a plain cause: the SRAM buffer is a ``BUFx4`` for
 50 fF. A larger SRAM buffer is the fix for the next run. The skew is 7.6 ps
 over the 50 ps goal at the slow corner.
+
+Detailed route
+~~~~~~~~~~~~~~
+
+T9's global route had no overflow. After its repair the flow's view gave
+setup -95.1 ps on clock-gate enables of the return crossbar's input
+registers (a large gate's clock pin is about 110 ps ahead of its registers)
+and hold -127.7 ps at the fast corner on crossbar paths, on wires estimated
+from the global routes. The detailed route ran on 12 threads
+(``TOP_ROUTE_CORES``, since the top routes after the partition) and cleared
+every marker at its eighth iteration::
+
+  iteration   0      1      2     3    4    5    6    7
+  markers   19,564  2,539  1,744  43   9    2    2    0
+  minutes    16.0   19.6   11.5   6.3  0.7  0.2  0.3  3.6
+
+The whole stage took 63.5 minutes with fill, at a peak of 24.7 GB. Run T7
+had left 3,015 markers after two iterations in 2 h 43 min on 6 threads. The
+padding changed the first iteration little (19,564 against T8's 20,415);
+the gain is in the later iterations, with 1,583 hold buffers at the tree against 8,717.
+
+After the route
+~~~~~~~~~~~~~~~
+
+Extraction undid much of the balance. The ECO stage ran without its repair
+round in this pass (``eco_repair 0``: a repair round routes the whole top
+again) and gave, from ``routed.spef``::
+
+  ECO: extracted setup WNS -315.5 ps, hold WNS -114.6 ps
+
+The clock report on the routed database with its extraction::
+
+  slow   mean 652.4 ps (518.4 estimated after the tree), 594.9 to 781.3 ps,
+         skew 186.5 ps; partition pins 346.7 to 402.6 ps, target 386.3 ps
+  fast   mean 440.9 ps, 395.1 to 551.6 ps, skew 156.5 ps;
+         partition pins 247.2 to 295.5 ps, target 276.6 ps
+  typical  83 of 10,056 register clock pins over 60 ps, worst 281.2 ps:
+         20 on a return-crossbar input register leaf, 16 on a crossbar
+         client leaf, 15 on a reorder-buffer entry leaf, 16 SRAM pins
+
+The trunk itself came out about 100 ps slower than its estimate and no
+longer symmetric: the partition pins of the west half switch 38 to 56 ps after
+those of the east half, which the placement estimate had within 1 ps. The
+worst leaves are in the return crossbar's strip, the densest part of the
+band, where the router's detours and thin layers put far more resistance on
+the clock wires than the estimate (``set_wire_rc -clock -layer M5``). The
+balance was measured on wires that the route did not build.
+
+The causes point to the next attempt: a non-default rule and M6 to M7 for
+the trunk and the sub-root wires, so that their routes follow the estimate;
+balancing on global-route parasitics, or a trim of the pads after the
+route; and a larger SRAM clock buffer. Hold (-114.6 ps) and slew are the
+ECO's work once the tree holds after the route.
+
+.. image:: iris_rdu_final.png
+
+The picture is T9's final database drawn by ``flow/common/picture.tcl`` at
+0.5 um a pixel, reduced to 900 pixels and 64 colours with ImageMagick's
+``convert``. The padded cells spread further along the band than in T7, and
+the densest part is still the return crossbar below the SRAM row.

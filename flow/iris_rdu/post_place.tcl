@@ -61,6 +61,7 @@ set route_end_iteration 10
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# ECO round on the routed database: repair at both corners on the extracted parasitics, then
-# route the changed nets to the last iteration
-set eco_repair 1
+# ECO round on the routed database. A repair round routes the whole top again (the partition's
+# took 53 minutes in run P10), so this pass only extracts and reports, and the ECO stage keeps
+# the routed database as it is.
+set eco_repair 0
