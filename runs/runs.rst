@@ -257,14 +257,14 @@ area, macros left out. Cell counts are from synthesis
    * - T9
      - iris_rdu
      - bbdc2af (designed clock distribution, cell padding, P10's routed views)
-     - detailed route, extraction
+     - detailed route, partial sign-off
      - 1,583 hold buffers after the tree
-     - -22.0 functional (tree); extracted: see record
+     - -108.2 (sign-off)
      -
-     - see record
+     - -114.6 (sign-off)
      - 0
-     - 0 router markers after iteration 7 (63.5 min on 12 threads, peak 24.7 GB)
-     -
+     - 0 router markers after iteration 7 (63.5 min on 12 threads, peak 24.7 GB); routing and lvs pass, drc not run
+     - 6,754 (sign-off)
      - :doc:`top_route`
 
 Continuous integration

@@ -524,6 +524,30 @@ balancing on global-route parasitics, or a trim of the pads after the
 route; and a larger SRAM clock buffer. Hold (-114.6 ps) and slew are the
 ECO's work once the tree holds after the route.
 
+Partial sign-off
+~~~~~~~~~~~~~~~~
+
+Two runs of ``signoff run signoff/iris_rdu.toml`` read T9's final database
+with P10's hand-off views: ``--only gatesim,power,ir -j 4 --out
+build/signoff_t9_b`` (about 20 minutes) and ``--only
+timing,structure,equiv,placement,macros,grid,routing,antenna,lvs,crossings
+-j 6 --out build/signoff_t9_a`` (51 minutes, most of it in the routing
+check's tiles and the constraint audits). Function checks, ``rtl``, ``drc``
+and the project's scan shift, flat timing and SLVT share were not run::
+
+  pass   equiv, gatesim (24 of 24), power (132.38 mW), ir, structure,
+         crossings, placement, macros, grid, routing, lvs, parasitics,
+         corners, sdc, constrained, exceptions; antenna not applicable
+  open   slack: setup -108.2 ps (27 gate enables, slow), hold -96.4 ps slow,
+         -114.6 ps fast (1,317 endpoints), both modes; shift setup passes
+  open   electrical: 228 slew pins at slow (worst 527 ps against 320)
+  open   clocks: port-register skew 60.7 ps against 55.6 ps; clock slew
+         281 ps at typical on 67 register clock pins
+
+The pending rows of equiv, gatesim, power, ir, lvs and routing are gone, and
+those of slack, electrical and clocks now carry T9's figures. T7's shift
+misses from ``rst_n`` are gone, since the shift constraints hold both resets.
+
 .. image:: iris_rdu_final.png
 
 The picture is T9's final database drawn by ``flow/common/picture.tcl`` at
