@@ -270,6 +270,11 @@ area, macros left out. Cell counts are from synthesis
 Continuous integration
 ----------------------
 
+``bash .ci/run`` in a clean worktree of commit 6c8917b, with an empty build
+folder and an empty HOME, passed all nine steps in about 22 minutes at low
+priority on an idle machine; the top's function checks took 1,163 s.
+
+
 ``bash .ci/run`` in a clean checkout of commit f7c471c, with an empty build
 folder and an empty HOME, passed all nine steps in about 22 minutes while the
 partition's detailed route (run P10) ran beside it at normal priority and CI
