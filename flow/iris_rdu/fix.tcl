@@ -1,6 +1,6 @@
 # Last ECO of the top on its routed database, after the flavour swap: the few setup, hold and
 # slew misses that a swap cannot mend get a larger cell or a buffer, only those cells move, and
-# only their nets are routed again. The clock wires and every other wire stay as routed.
+# every net is routed again from its guides (flow/iris_rdu/route_all.tcl).
 #
 # Slew: a load pin over the limit, far from its driver, gets a buffer halfway along the wire.
 # Hold: repaired with the partitions' clock-to-output arcs shortened for the early path (below).
@@ -15,6 +15,7 @@ source [file dirname [info script]]/post_place.tcl
 source $project/flow/common/clock.tcl
 source [file dirname [info script]]/closure.tcl
 source $project/flow/common/eco_route.tcl
+source [file dirname [info script]]/route_all.tcl
 
 open_stage $build/swapped.odb
 set ::clock_tree_built 1
@@ -38,7 +39,6 @@ set fix_slew_buffer BUFx4_ASAP7_75t_R
 set fix_slew_split_um 40
 
 remove_fillers
-set snapshot [eco_snapshot]
 global_route -start_incremental
 set masters_before {}
 foreach inst [[block] getInsts] {
@@ -259,9 +259,9 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Only the changed nets are routed again (flow/common/eco_route.tcl)
-global_route -end_incremental
-eco_route Fix $snapshot $build/reports/fix_drc.rpt
+# Every net is routed again from its guides (flow/iris_rdu/route_all.tcl), since routing only
+# the changed nets stopped with DRT-1231 in two stages of run T13
+route_all_nets Fix $build/reports/fix_drc.rpt
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -127,9 +127,10 @@ retrim-top: eco-top
 	  flow/iris_rdu/clock_trim.tcl flow/iris_rdu/clock_trunk.tcl flow/common/clock.tcl $(top_late_tcl) -- \
 	  env LEVEL=iris_rdu $(top_route_openroad) -log $(top)/retrim.log flow/iris_rdu/retrim.tcl
 
-# Last repair round, with the clock wires kept
+# Last repair round, every net routed again from its guides
 repair-top: retrim-top
 	$(top_stage) $(top)/repair.odb $(top)/retrim.odb $(top)/retrim.spef flow/iris_rdu/repair.tcl flow/common/eco_route.tcl \
+	  flow/iris_rdu/route_all.tcl \
 	  flow/common/clock.tcl $(top_late_tcl) -- \
 	  env LEVEL=iris_rdu $(top_route_openroad) -log $(top)/repair.log flow/iris_rdu/repair.tcl
 
@@ -139,9 +140,10 @@ swap-top: repair-top
 	  flow/iris_rdu/closure.tcl $(top_late_tcl) -- \
 	  env LEVEL=iris_rdu $(top_openroad) -log $(top)/swap.log flow/iris_rdu/swap.tcl
 
-# Last misses mended by a few sized or added cells, and only their nets routed again
+# Last misses mended by a few sized or added cells, every net routed again from its guides
 fix-top: swap-top
 	$(top_stage) $(top)/final.odb $(top)/swapped.odb $(top)/repair.spef flow/iris_rdu/fix.tcl flow/common/eco_route.tcl \
+	  flow/iris_rdu/route_all.tcl \
 	  flow/iris_rdu/closure.tcl flow/common/clock.tcl $(top_late_tcl) -- \
 	  env LEVEL=iris_rdu $(top_route_openroad) -log $(top)/fix.log flow/iris_rdu/fix.tcl
 

@@ -1,10 +1,11 @@
 # Last repair round of the top on the trimmed and routed database: slew and hold repaired on the
-# extracted wires, and only the changed nets routed again, so that the trimmed tree stays as it
-# was measured.
+# extracted wires, only the new and resized cells moved, and every net routed again from its
+# guides (flow/iris_rdu/route_all.tcl).
 
 source [file dirname [info script]]/post_place.tcl
 source $project/flow/common/clock.tcl
 source $project/flow/common/eco_route.tcl
+source [file dirname [info script]]/route_all.tcl
 
 open_stage $build/retrim.odb
 set ::clock_tree_built 1
@@ -17,7 +18,6 @@ file mkdir $build/reports
 set macro_masters [lsort -unique [lmap inst [macro_instances] {[$inst getMaster] getName}]]
 
 remove_fillers
-set snapshot [eco_snapshot]
 global_route -start_incremental
 set masters_before {}
 foreach inst [[block] getInsts] {
@@ -58,12 +58,9 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Only the changed nets are routed again (flow/common/eco_route.tcl). Run T11 routed every
-# signal net again from its guides (77.1 minutes of detailed route); a trial on T11's database
-# that routed only the changed nets took 28.2 minutes for the whole stage, with no marker left
-# (runs/top_route.rst, run T12).
-global_route -end_incremental
-eco_route Repair $snapshot $build/reports/repair_drc.rpt
+# Every net is routed again from its guides (flow/iris_rdu/route_all.tcl). Routing only the
+# changed nets, 652 of them, stopped here with DRT-1231 in run T13.
+route_all_nets Repair $build/reports/repair_drc.rpt
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
