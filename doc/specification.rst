@@ -564,28 +564,31 @@ drives of its own function and flavour, timed at once on the extraction, and
 kept at the size that gains its endpoint most, provided that neither worst
 slack of the block gets worse, no slew or capacitance miss is added, and the
 hold slack at its output stays at 5 ps or more. Only the new and resized
-cells move, and only their nets are routed again.
+cells move, and every net is routed again from its guides.
 
-The ECO stages that move only their new and resized cells (the partition's
-ECO, the top's repair round and its last ECO) route only the nets that they
-changed: a new net, a net whose pins changed, and each net of a new,
-resized, moved or turned cell (``flow/common/eco_route.tcl``). The top's ECO
-stage and second trim pass move cells freely, and routing only their
-changed nets stopped with ``DRT-1231`` (a pin without access point) in runs
-T10 and T13, so they route every net again from its guides with the
-double-spacing rule kept, as runs T10 and T11 did. The tree builder's
-double-spacing rule is taken off the clock nets first, since their routed
-wires break it at some pins although sign-off's DRC passes them. With the
-rule on, the first try of the last ECO left 479 markers that never moved,
-and the partition's ECO round of run P10 took 49 minutes of routing for 55
-nets. The router then rewrites the wires of some root nets under the
-default rule (406 of the 408 in run T12's last ECO), which moved the
-register skew by about 1 ps. If the router stops with an error, as it did
-with ``DRT-1231`` in runs P9 and T10 while the rule was on, every signal net
-that is not a clock net is routed again, and a stage stops if the router
-leaves any marker. A second route in the same session did not serve: in run
-T13 it left 410 markers after three iterations, and its later iterations
-did not work on them.
+Only the partition's ECO routes just the nets that it changed: a new net, a
+net whose pins changed, and each net of a new, resized, moved or turned cell
+(``flow/common/eco_route.tcl``). The tree builder's double-spacing rule is
+taken off the clock nets first, since their routed wires break it at some
+pins although sign-off's DRC passes them. With the rule on, the first try of
+the top's last ECO left 479 markers that never moved, and the partition's ECO
+round of run P10 took 49 minutes of routing for 55 nets. If the router stops
+with an error, every signal net that is not a clock net is routed again, and
+the stage stops if the router leaves any marker.
+
+Every ECO stage of the top (the ECO stage, the second trim pass, the repair
+round and the last ECO) routes every net again from its guides, with the
+double-spacing rule kept, as runs T10 and T11 did
+(``flow/iris_rdu/route_all.tcl`` for the repair round and the last ECO).
+Routing only the changed nets stopped with ``DRT-1231`` (a pin without
+access point) in runs T10 and T13: in T13 in the ECO stage and again in the
+repair round, each time on the scan-enable pin of a return-crossbar input
+register (``SDFHx1``), in the router's third iteration, with the rule off.
+The same error stopped the partition's ECO round of run P9, also on a scan
+flop's scan-enable pin, with the rule on. Its cause has not been found. A
+second route in the same session, the fallback above, did not serve on the
+top: in run T13 it left 410 markers after three iterations, and its later
+iterations did not work on them.
 
 The flow's clock report gives, after the tree and after the route, the
 register latency and skew and each partition pin against its target at the

@@ -167,14 +167,65 @@ The top's ECO stage and second trim pass now route every net again from its
 guides with the double-spacing rule kept, as runs T10 and T11 did (commit
 58d4e37), and the build went on from the ECO stage. The
 repair round and the last ECO, which move only their new and resized cells,
-keep the routing of changed nets.
+kept the routing of changed nets until the repair round stopped in the same
+way (below).
 
 The ECO stage's second run added the same 637 hold buffers and routed its
 45,663 nets again from their guides to no marker (20,233 markers after the
 first iteration, then 1,773, 110, 7, 7, 7 and 0) in 58.7 minutes for the
 stage, at a peak of 27.0 GB. In the flow's view, which counts the paths
 from ``scan_en`` that sign-off holds low, it ended at setup -259.0 ps and
-hold -49.4 ps (T10's ECO stage: -237.2 and -31.8 ps). The second trim pass
-had started when this record was written. It, the repair round, the swap,
-the last ECO, the outputs and views, the top's sign-off and the project's
-checks go on from the stage stamps of the same checkout.
+hold -49.4 ps (T10's ECO stage: -237.2 and -31.8 ps). The second trim pass ran on commit
+e7223c1, whose changes to the first were records alone.
+
+Second trim pass
+~~~~~~~~~~~~~~~~
+
+The pass measured the routed tree at 544.8 to 656.7 ps (slow, mean 576.4 ps),
+added 2 leaf clones, moved 9 sub-roots, 137 gates and 147 leaves, padded two
+SRAM roots and two partition feeds by 27.2 ps, and expected its worst leaf
+within 18.8 ps of the target. It repaired 96 slew misses, added 593 hold
+buffers and routed its 45,429 nets again to no marker (56.5 minutes for the
+stage, peak 27.8 GB). On the new extraction the registers lay at 556.7 to
+733.1 ps::
+
+  Retrim: setup WNS -237.4 -> -257.0 ps, hold WNS -49.4 -> -105.6 ps
+
+The 14 registers above 640 ps hang on two leaves. Six, read by this record
+with ``report_checks`` on the stage's database, are the ``out_data``
+registers of ``u_return_crossbar.gen_partition[0].u_input_register`` under
+``clock_trim_clone_7`` (733 ps). The pass split their leaf net, 9 sinks over
+130 um, among three drivers and put one new clone, ``clock_trim_clone_18``,
+at its cluster near x = 355 um, where its one load, the pad chain in front of
+``clock_trim_clone_7``, stands. Its input wire from the leaf's parent buffer
+then carries 141 ps at the fast corner, which the placement estimate that
+the pass trims on did not show. The hold misses (-105.6 ps at fast) are the
+paths from the ``skid_data`` registers into those six. The functional
+setup WNS on the same database was -34.8 ps at slow, with paths from
+``scan_en`` left out.
+
+Repair round: DRT-1231 again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repair round added 140 buffers for 196 slew misses and 211 hold buffers
+(hold WNS to +5.2 ps in its estimate), and routed its 652 changed nets with
+the double-spacing rule off. The router's third iteration stopped with
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_return_crossbar.gen_partition\[1\].u_input_register.out_data\[203\]$_DFF_P_/SE does not have access point
+
+the same error on the same kind of pin as in the ECO stage: the scan-enable
+pin of a return-crossbar input register, an ``SDFHx1``. The stage's fallback
+then routed every signal net again in the same session; it was stopped at
+about 7 minutes into its first iteration, since the ECO stage's fallback had
+not converged. From commit c56f0bc the repair round and the last ECO route
+every net again from its guides with the rule kept
+(``flow/iris_rdu/route_all.tcl``), as the ECO stage and second trim pass
+do, and the build went on from the repair round.
+
+The repair round's rerun routed its 49,535 nets again to no marker and
+ended at hold WNS +2.5 ps in the flow's view (registers 555.7 to 734.2 ps at
+slow)::
+
+  Repair: setup WNS -255.9 -> -256.3 ps, hold WNS -105.6 -> 2.5 ps
