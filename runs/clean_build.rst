@@ -224,6 +224,16 @@ every net again from its guides with the rule kept
 (``flow/iris_rdu/route_all.tcl``), as the ECO stage and second trim pass
 do, and the build went on from the repair round.
 
+What the two pins share was read on the second trim pass's and the repair
+round's databases with ``odb`` queries in a session of their own (not a flow
+stage). Both are ``SE`` pins of ``SDFHx1`` flops in the rows between y =
+123.4 and 124.2 um, under the same M8 VDD strap (y = 123.48 to 125.08 um),
+with only the M1 and M2 rails near them among the supply shapes. No cell
+within 1 um of ``gen_partition[1]`` ``out_data[203]`` was added, moved or
+resized between the two databases, so new cells beside the pin did not take
+its access. The router's own pin-access data was not read, and the cause of
+DRT-1231 remains open.
+
 The repair round's rerun routed its 49,535 nets again to no marker and
 ended at hold WNS +2.5 ps in the flow's view (registers 555.7 to 734.2 ps at
 slow)::

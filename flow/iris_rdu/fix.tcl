@@ -37,6 +37,10 @@ set fix_passes 4
 # Buffer for a long wire, and the distance from its driver beyond which a slew miss is split
 set fix_slew_buffer BUFx4_ASAP7_75t_R
 set fix_slew_split_um 40
+# Clock buffer for a long clock wire (the tree's own), and the points tried along the line from
+# driver to load, halfway first
+set fix_slew_clock_buffer BUFx12f_ASAP7_75t_L
+set fix_slew_fractions {0.5 0.4 0.6 0.3 0.7 0.2 0.8}
 
 remove_fillers
 global_route -start_incremental
@@ -150,7 +154,11 @@ report_check_types -max_slew -max_capacitance -violators > $build/reports/fix_be
 
 # Slew: a buffer halfway between the driver and a far load pin. The buffers go in ahead of the
 # sizing: once a cell has been swapped, insert_buffer stops with EST-0104 (inconsistent
-# parasitics state).
+# parasitics state). Where the halfway point lies on a macro or a partition, the buffer goes to
+# the nearest point along the line from driver to load that does not (in run T13 three loads
+# of the return crossbar were left over their limit with the halfway point alone). A load on a
+# clock net gets a clock buffer, and the new net stays a clock net: in run T13 the second trim
+# pass left a leaf clone's input 115 um from its driver, 45 ps over the limit.
 set split 0
 foreach name [slew_violators] {
   set pin [get_pins $name]
@@ -158,10 +166,11 @@ foreach name [slew_violators] {
   set load [sta::sta_to_db_pin $pin]
   set net [$load getNet]
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [$net getSigType] eq "CLOCK"} {
-    puts "Fix: $name has no cell driver or is on a clock net, left to the report"
+  if {$driver eq "NULL"} {
+    puts "Fix: $name has no cell driver, left to the report"
     continue
   }
+  set clock_net [expr {[$net getSigType] eq "CLOCK"}]
   lassign [$driver getAvgXY] found dx dy
   lassign [$load getAvgXY] found lx ly
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -170,16 +179,28 @@ foreach name [slew_violators] {
     puts [format "Fix: %s is %.1f um from its driver, left to the report" $name $distance]
     continue
   }
-  set x [expr {($dx + $lx) / 2.0 / $dbu}]
-  set y [expr {($dy + $ly) / 2.0 / $dbu}]
-  if {[inside_block [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]} {
-    puts [format "Fix: %s, halfway point (%.1f, %.1f) um lies on a macro or partition, left to the report" $name $x $y]
+  set placed 0
+  foreach fraction $fix_slew_fractions {
+    set x [expr {($dx + $fraction * ($lx - $dx)) / $dbu}]
+    set y [expr {($dy + $fraction * ($ly - $dy)) / $dbu}]
+    if {![inside_block [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]} {
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    puts [format "Fix: %s, every point tried between driver and load lies on a macro or partition, left to the report" $name]
     continue
   }
-  insert_buffer -buffer_cell $fix_slew_buffer -load_pins [list $pin] \
+  set buffer [expr {$clock_net ? $fix_slew_clock_buffer : $fix_slew_buffer}]
+  insert_buffer -buffer_cell $buffer -load_pins [list $pin] \
     -location [list $x $y] -buffer_name fix_slew_$split -net_name fix_slew_net_$split
-  lappend fix_log [list buffer fix_slew_$split $fix_slew_buffer $name [format %.1f $distance] ""]
-  puts [format "Fix: %s, %.1f um from its driver, gets fix_slew_%d at (%.1f, %.1f) um" $name $distance $split $x $y]
+  if {$clock_net} {
+    [[block] findNet fix_slew_net_$split] setSigType CLOCK
+  }
+  lappend fix_log [list buffer fix_slew_$split $buffer $name [format %.1f $distance] ""]
+  puts [format "Fix: %s, %.1f um from its driver, gets fix_slew_%d (%s) at (%.1f, %.1f) um, %.2f of the way" \
+    $name $distance $split $buffer $x $y $fraction]
   incr split
 }
 report_fix_slacks "slew, $split buffers"
