@@ -196,7 +196,16 @@ foreach name [slew_violators] {
   insert_buffer -buffer_cell $buffer -load_pins [list $pin] \
     -location [list $x $y] -buffer_name fix_slew_$split -net_name fix_slew_net_$split
   if {$clock_net} {
-    [[block] findNet fix_slew_net_$split] setSigType CLOCK
+    # The buffer's output net, whatever name insert_buffer gave it
+    set new_buffer [[block] findInst fix_slew_$split]
+    if {$new_buffer eq "NULL"} {
+      error "Fix: no buffer fix_slew_$split after insert_buffer on $name"
+    }
+    foreach iterm [$new_buffer getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setSigType CLOCK
+      }
+    }
   }
   lappend fix_log [list buffer fix_slew_$split $buffer $name [format %.1f $distance] ""]
   puts [format "Fix: %s, %.1f um from its driver, gets fix_slew_%d (%s) at (%.1f, %.1f) um, %.2f of the way" \
