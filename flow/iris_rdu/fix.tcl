@@ -193,19 +193,21 @@ foreach name [slew_violators] {
     continue
   }
   set buffer [expr {$clock_net ? $fix_slew_clock_buffer : $fix_slew_buffer}]
-  insert_buffer -buffer_cell $buffer -load_pins [list $pin] \
-    -location [list $x $y] -buffer_name fix_slew_$split -net_name fix_slew_net_$split
   if {$clock_net} {
-    # The buffer's output net, whatever name insert_buffer gave it
-    set new_buffer [[block] findInst fix_slew_$split]
-    if {$new_buffer eq "NULL"} {
-      error "Fix: no buffer fix_slew_$split after insert_buffer on $name"
-    }
-    foreach iterm [$new_buffer getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        [$iterm getNet] setSigType CLOCK
-      }
-    }
+    # insert_buffer adds nothing on a clock net (seen in this stage), so the clock buffer is
+    # made in the database, as the trim makes its clones, and the load moves to its output
+    set new_buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $buffer] fix_slew_$split]
+    $new_buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $new_buffer setPlacementStatus PLACED
+    set new_net [odb::dbNet_create [block] fix_slew_net_$split]
+    $new_net setSigType CLOCK
+    [$new_buffer findITerm A] connect $net
+    [$new_buffer findITerm Y] connect $new_net
+    $load disconnect
+    $load connect $new_net
+  } else {
+    insert_buffer -buffer_cell $buffer -load_pins [list $pin] \
+      -location [list $x $y] -buffer_name fix_slew_$split -net_name fix_slew_net_$split
   }
   lappend fix_log [list buffer fix_slew_$split $buffer $name [format %.1f $distance] ""]
   puts [format "Fix: %s, %.1f um from its driver, gets fix_slew_%d (%s) at (%.1f, %.1f) um, %.2f of the way" \
