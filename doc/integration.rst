@@ -8,10 +8,11 @@ partitions in a row along the south edge and an 80 um band above them
 (*Specification*, Floorplan). The chip sees the top's ports only. These notes
 give what the chip team needs beyond *Interface*.
 
-Every figure names the run that made it (*Runs*). Run T12 is the top's
-current final database: run T11's closure stages followed by a last ECO stage
-(*Top clock tree and global route*, Run T12). Run P10 is the signed-off
-partition, and every run of the top from T9 on reads P10's hand-off views.
+Every figure names the run that made it (*Runs*). Runs P11 and T13 are the
+clean build of both levels from an empty build folder (*Clean build: runs P11
+and T13*): P11 is the signed-off and released partition, and T13 is the top's
+final database, which reads P11's hand-off views. Earlier runs (P10, T9 to
+T12) were built stage by stage on each other's databases.
 
 Hand-off views
 --------------
@@ -201,37 +202,37 @@ partition's clock pin has its own ``BUFx8`` feed (``u_partN_clock_feed``) on
 the input net of the tap above it, and the top's registers are padded to
 switch the partitions' insertion delay later than the partition pins, so
 paths across the boundary see little skew (*Specification*, Clocks). The
-figures below are those of run T12, from its own clock reports
+figures below are those of run T13, the clean build, from its own clock reports
 (``build/iris_rdu/reports/clock_final_slow.txt`` and
 ``clock_final_fast.txt``, on ``final.odb`` with its extracted parasitics).
 
-.. list-table:: Clock insertion delay (run T12)
+.. list-table:: Clock insertion delay (run T13)
    :header-rows: 1
 
    * - Figure
      - Slow (SS)
      - Fast (FF)
    * - top's registers on ``clk`` (9,955), mean latency from the pin
-     - 577.3 ps
-     - 360.7 ps
+     - 574.9 ps
+     - 358.7 ps
    * - top's registers, earliest to latest
-     - 555.5 to 631.6 ps
-     - 341.1 to 403.8 ps
+     - 556.2 to 635.9 ps
+     - 343.4 to 399.5 ps
    * - register skew (goal of the clock report 50 ps)
-     - 76.1 ps
-     - 62.7 ps
-   * - partition insertion delay, from P10's routed view
-     - 266.1 ps
-     - 164.2 ps
+     - 79.7 ps
+     - 56.1 ps
+   * - partition insertion delay, from P11's routed view
+     - 266.0 ps
+     - 164.3 ps
    * - target at the partition pins (mean less insertion)
-     - 311.3 ps
-     - 196.5 ps
+     - 308.9 ps
+     - 194.5 ps
    * - partition pins as fed by the top
-     - 307.3 to 320.0 ps, -4.0 to +8.7 ps from the target
-     - 197.2 to 204.0 ps, +0.8 to +7.6 ps from the target
+     - 304.7 to 316.3 ps, -4.1 to +7.5 ps from the target
+     - 193.6 to 203.1 ps, -0.9 to +8.6 ps from the target
 
-The top's own views of run T12 give ``reg_clk`` a tree of 45.6 to 56.5 ps at
-the slow corner and 29.1 to 37.1 ps at the fast corner
+The top's own views of run T13 give ``reg_clk`` a tree of 45.6 to 56.2 ps at
+the slow corner and 29.0 to 36.8 ps at the fast corner
 (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``iris_rdu_slow.lib``
 and ``iris_rdu_fast.lib``). The clock report does not cover ``reg_clk``.
 
@@ -336,7 +337,7 @@ Supply comes from bumps on a 50 um grid over the whole block, 12 columns by
 4 rows, alternating VDD and VSS by column. Each bump has a 20 um landing on
 M9. The map is written by the top's grid stage (``flow/iris_rdu/pdn.tcl``)
 to ``build/iris_rdu/bumps.csv``, and it has not changed since the first top
-flow, so runs T9 to T12 share it.
+flow, so runs T9 to T13 share it.
 
 .. list-table:: Bumps
    :header-rows: 1
@@ -366,7 +367,8 @@ LEF does not show as pins.
        the bump columns
      -
    * - M8
-     - 1.6 um at a 6.0 um pitch per net, across the die
+     - 1.6 um at a 5.2 um pitch per net, 1.0 um apart (the kit's least
+       spacing at that width), across the die
      -
    * - M7
      - 0.544 um at 5.4 um, across the die and down to the partitions' M6
@@ -402,20 +404,20 @@ sign-off computes power.
      - VSS
      - Limit
    * - top's grid, at virus power
-     - T12 sign-off
-     - 8.75 mV (1.25%) at ``sram_clock_buffer_6``
-     - 9.62 mV (1.375%) at ``sram_clock_buffer_2``
+     - T13 sign-off
+     - 7.34 mV (1.05%) at the ``u_part0`` supply pins
+     - 7.59 mV (1.08%) at the ``u_part1`` supply pins
      - 1.8% (12.6 mV)
    * - partition, at virus power
-     - P10 sign-off
+     - P11 sign-off
      - 0.80 mV (0.11%) at ``clkbuf_4_14__f_clk_regs``
      - 0.84 mV (0.12%) at the same buffer
      - 0.6% (4.2 mV)
    * - assembled, at 1.25 times virus power
-     - T12 with P10, ``make ir-map``
-     - 10.94 mV (1.56%) at ``sram_clock_buffer_6``
-     - 12.03 mV (1.72%) at ``sram_clock_buffer_2``
-     - 3% (21.0 mV)
+     - T13 with P11, ``make ir-map``
+     - 10.18 mV (1.45%) in ``u_part0``, 9.18 mV of it at its pins
+     - 10.55 mV (1.51%) in ``u_part1``, 9.49 mV of it at its pins
+     - 3% (21.0 mV), margin 10.82 mV (VDD) and 10.46 mV (VSS)
 
 The assembled map is made by ``scripts/ir_map.py`` from the two levels'
 sign-off folders. For every instance inside a partition copy it adds the
@@ -424,12 +426,18 @@ drop in the partition's run, placed by the copy's position and orientation in
 the top's DEF. The top's own instances keep their drop. It scales the sum by
 1.25 and writes one map per rail with the worst instance. The top's solver
 joins each partition pin into one node, so the map does not see the spread of
-drop along the partitions' M6 straps. On run T12 the worst point of each
-rail is an SRAM clock buffer at a row end in the top's own cells; inside the
-partitions the worst is 11.26 mV (1.61%, VSS, ``u_part1``).
+drop along the partitions' M6 straps. On run T13 the worst point of each
+rail lies inside a partition, below the supply pins that lie farthest from a
+bump column of that rail (``u_part0`` on VDD, ``u_part1`` on VSS); the
+top's own cells reach 8.53 mV (VDD) and 8.73 mV (VSS) at 1.25 times. The
+map's files are in the top's hand-off (``ir_map_VDD.csv``,
+``ir_map_VSS.csv``, ``ir_map_summary.txt``); the power run is the bench's
+``workload`` test (seed 1), its activity taken over the window from 616 to 2,838 ns that sign-off reports, at the typical corner, sign-off's ir feeds the
+grid at the bump landings, and the partition's own drop, from its own run,
+is added at each copy's supply pins before the scaling.
 
-The virus power of the block is 133.07 mW (run T12 sign-off, at TT), with
-21.93 mW in each partition (run P10) and the SRAMs at their specified 44 mW.
+The virus power of the block is 133.7 mW (run T13 sign-off, at TT), with
+21.93 mW in each partition (run P11) and the SRAMs at their specified 44 mW.
 The chip's grid must hold its own drop down to the bumps, which is outside
 this budget.
 
@@ -624,79 +632,67 @@ Not covered
 Sign-off status
 ---------------
 
-The partition is signed off. The whole ``signoff run signoff/rdu_part.toml``
-on run P10 ended in ``SIGNOFF PASS`` (27 checks passed, 7 not applicable),
-with setup +16.4 ps and hold +2.0 ps in every mode and corner, a clean route,
-DRC and LVS.
+The partition is signed off and released. On run P11, ``make signoff``'s
+whole ``signoff run signoff/rdu_part.toml`` ended in ``SIGNOFF PASS`` (28
+checks passed), and ``signoff run signoff/rdu_part.toml --release`` on the
+same build in ``SIGNOFF PASS`` (29 passed, lock included), with setup
++16.4 ps and hold +1.1 ps in every mode and corner, a clean route, DRC and
+LVS.
 
-The top is signed off. The whole ``signoff run signoff/iris_rdu.toml`` on run
-T12's final database ended in ``SIGNOFF PASS`` (29 checks passed; frozen,
-antenna, rebuilt, faults and record not applicable), with setup +3.7 ps at
-the slow corner and hold +4.5 ps at the fast corner in both modes, a clean
-route, DRC and LVS. Both levels were built stage by stage on earlier runs'
-databases; a clean build of both has not been run.
-
-The last complete sign-off of the top, on run T11, found two misses in the
-design. Setup missed by 7.4 ps at the slow corner on two clock-gate enables of
-client 0's ingress register, and one pin was 46 ps over the slew limit. Its
-verdict line read ``SIGNOFF FAIL`` with 23 checks passed, because four more
-checks failed only on rows of the pending list that no longer covered a miss.
-Run T12's last ECO stage was made for those two misses. In the flow's own view
-it took setup from -7.4 to +3.7 ps and the slew misses from 1 to 0, with 65
-hold buffers, and the outputs stage then read setup +12.6 ps and hold +1.2 ps
-on the extraction in sign-off's functional view. These are flow figures, not
-sign-off.
+The top is not yet signed off. ``make signoff``'s whole run on run T13 passed
+28 checks, among them slack (setup +6.0 ps at the slow corner, hold +3.7 ps
+at the fast corner, both modes, every corner), clocks, electrical, routing,
+drc, lvs, power and ir, and failed one item of ``record``: the cell area lay
+2.005% above the figure recorded from run T12, against a band of 2%. The
+record was renewed from T13, and a release run of the top was started on the
+same build; until a whole run of the top says ``SIGNOFF PASS``, the block is
+not signed off (*README*, status).
 
 Besides ``signoff``, the project runs its own checks, each with a failing case
-of its own (``make signoff`` runs them all after the two sign-off runs).
+of its own (``make signoff`` runs them all after the two sign-off runs). All
+of them passed in the clean build's ``make signoff``.
 
 .. list-table:: Project checks
    :header-rows: 1
 
    * - Check
      - Target
-     - Latest result
+     - Result (``make signoff`` on T13 with P11)
    * - four-state simulation
      - no control output unknown after reset
-     - pass, 17 partition and 50 top outputs (CI at commit f7c471c, and
-       again at 6c8917b)
+     - pass, 17 partition and 50 top outputs
    * - scan shift simulation
      - no mismatch through every chain
-     - pass on the final netlists, partition (P10) and top with all nine
-       chains (T12)
+     - pass on the final netlists, partition (8 chains) and top (9 chains)
    * - flat timing of the assembled block
      - slack not negative at both corners
-     - T12 with P10: slow passes (setup +3.7 ps, hold +8.8 ps); fast
-       misses hold by 1.83 ps on one endpoint, ``u_part2`` ``ret_data[218]``
-       into the return crossbar's input register, which the top's own view
-       passes (see Estimates).
+     - pass: slow setup +5.99 ps and hold +18.35 ps; fast setup +157.57 ps
+       and hold +2.76 ps
    * - SLVT share
      - at most 28% of cells
-     - partition 16.61% (P10), top's own 6.96% and assembled 14.40% (T12)
+     - partition 16.61%, top's own 5.11%, assembled 13.90%
    * - channel width
      - at most 10 um
-     - 9.936 um (T12)
+     - 9.936 um
    * - SRAM power of the power run
      - 7 mW per partition, 16 mW in the top
-     - 7.0 mW (P10), 16.0 mW (T12)
+     - 7.0 mW, 16.0 mW
    * - assembled IR map
      - at most 3% per rail at 1.25 times virus power
-     - 1.56% VDD, 1.72% VSS (T12 with P10)
+     - 1.45% VDD, 1.51% VSS
    * - floorplan and scan targets (CI)
      - utilization, keep-outs, pin sides, macro orientation, chains, routing
        layers
-     - pass on the placed partition (CI at commit 6c8917b)
+     - pass on the placed partition in CI
 
 What was not done:
 
-* Run T12, like T11, was built stage by stage on the databases of earlier
-  runs. One clean ``make signoff`` of both levels from an empty build has not
-  been run.
 * The system rules of *Interface* (write ordering, controller reset only with
   ``rst_n``) cannot be checked by the testbench, which has no write path and
   no second reset source.
 * Dynamic IR drop was not analysed, and current density in the grid was not
   judged.
+* No ATPG was run (see `Capture`_).
 
 Estimates
 ---------
@@ -728,7 +724,7 @@ These figures rest on models that are known to be approximate:
   T12's views, that is about 22 to 28 ps. The chip team should keep that
   margin on hold at the block's outputs, or time the block flat from the
   hand-off netlists and SPEF. The block's own last ECO stage repairs hold at
-  the partition boundary with the partitions' arcs scaled by 0.946, and flat
+  the partition boundary with the partitions' arcs scaled by 0.90, and flat
   timing of both netlists checks the result.
 * **Power and IR drop.** The SRAMs draw only their specified power, the
   activity comes from a simulation without cell delays, so glitch power is

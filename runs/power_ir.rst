@@ -121,9 +121,9 @@ build/signoff_t9_b`` passed as well: the top's SRAMs count 16.0 mW, with
 The top's worst cells are the SRAM clock buffers, ``BUFx4`` cells that
 drive two 25 fF clock pins each beside the SRAM row. The assembled drop is
 about half of its 3% and is made mostly in the top's grid, at the
-partitions' supply pins. No grid change is needed for it.
-
-.. image:: iris_rdu_ir.png
+partitions' supply pins. No grid change is needed for it. (The picture
+that this section showed, ``runs/iris_rdu_ir.png``, now shows run T13; see
+below.)
 
 Hot spots of run T12 and the first change
 -----------------------------------------
@@ -210,6 +210,78 @@ that alternates within each column as well (a VDD and a VSS strap on M9 at
 every column, so that no partition lies more than 50 um from a bump of
 either rail) change the grid stage, so they wait for a build after the
 clean one and are not made here.
+
+Run T13: the clean build with both changes
+------------------------------------------
+
+Run T13 (*Clean build: runs P11 and T13*) is the first build with the SRAM
+clock buffers centred on strap pairs from the clock stage on and M8 at a
+5.2 um pitch (1.0 um spacing) from the grid stage on. Its figures come from
+``make signoff``'s whole run (``build/signoff/iris_rdu``), ``make ir-map``
+in the same make, and ``python3 scripts/ir_table.py build/signoff/iris_rdu
+--png runs/iris_rdu_ir.png``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T12
+     - T13
+   * - top's worst drop at virus power, VDD
+     - 8.75 mV (1.251%) at ``sram_clock_buffer_6``
+     - 7.34 mV (1.049%) at the ``u_part0`` pins
+   * - top's worst drop at virus power, VSS
+     - 9.62 mV (1.375%) at ``sram_clock_buffer_2``
+     - 7.59 mV (1.085%) at the ``u_part1`` pins
+   * - top's own cells, worst instance at virus power
+     - as above
+     - VDD 6.82 mV at ``clock_pad_515`` (289.4, 153.1), VSS 6.98 mV at
+       ``_52020_`` (334.3, 138.2)
+   * - SRAM clock buffers (hot spot of T12)
+     - the worst instance of each rail
+     - not among the worst; the worst own cells are in the band's middle
+   * - assembled at 1.25 times, VDD
+     - 10.942 mV (1.563%)
+     - 10.181 mV (1.454%) in ``u_part0``, 9.181 mV of it at its pins
+   * - assembled at 1.25 times, VSS
+     - 12.031 mV (1.719%)
+     - 10.545 mV (1.506%) in ``u_part1``, 9.490 mV of it at its pins
+   * - partition pins at 1.25 times, the other partitions
+     -
+     - VDD: ``u_part1`` 2.58, ``u_part2`` 8.89, ``u_part3`` 3.92 mV; VSS:
+       ``u_part0`` 1.84, ``u_part2`` 3.55, ``u_part3`` 7.66 mV
+   * - margin to 3% (21.0 mV) at 1.25 times
+     - 10.06 mV (VDD), 8.97 mV (VSS)
+     - 10.82 mV (VDD), 10.46 mV (VSS)
+   * - total power
+     - 133.07 mW
+     - 133.7 mW
+   * - setup WNS slow, hold WNS fast (sign-off)
+     - +3.7 ps, +4.5 ps
+     - +6.0 ps, +3.7 ps
+   * - flat timing, fast: setup and hold
+     - hold -1.83 ps
+     - setup +157.57 ps, hold +2.76 ps
+   * - flat timing, slow: setup and hold
+     - setup +3.7 ps, hold +8.8 ps
+     - setup +5.99 ps, hold +18.35 ps
+   * - router markers, drc
+     - 0, pass
+     - 0, pass (the M8 straps 1.0 um apart included)
+
+The partition's own share is 1.0 mV (VDD) and 1.06 mV (VSS) at 1.25 times;
+the top's grid holds the rest. The worst points now alternate with the bump
+columns: ``u_part0`` and ``u_part2`` take the worst VDD drop at their pins
+and ``u_part1`` and ``u_part3`` the worst VSS drop, each lying farthest from
+a bump column of that rail. The next change is the bump assignment that
+alternates within each column, written down above and not made.
+
+The two grid changes went in together with the rest of the clean build, so
+their separate effect on timing is not measured; T12 and T13 also differ in
+every closure stage. The change from T12 to T13 is one record, not one per
+grid change.
+
+.. image:: iris_rdu_ir.png
 
 Estimates and what was not checked
 ----------------------------------

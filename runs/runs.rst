@@ -305,7 +305,7 @@ area, macros left out. Cell counts are from synthesis
    * - P11
      - rdu_part
      - 263b19e (clean build; ECO routes only its changed nets)
-     - hand-off, whole sign-off
+     - hand-off, whole sign-off, release run at c56f0bc (``SIGNOFF PASS``, 29 passed)
      - 33,361 synthesized; 38,227 placed
      - +16.4 (sign-off)
      - 0
@@ -316,15 +316,15 @@ area, macros left out. Cell counts are from synthesis
      - :doc:`clean_build`
    * - T13
      - iris_rdu
-     - 58d4e37 (clean build; SRAM clock buffers on strap pairs, M8 at 5.2 um)
-     - ECO stage; second trim pass running
-     - 1,816 hold buffers after the tree
-     -
-     -
-     -
+     - 58d4e37 to a6d3ac4 (clean build; SRAM clock buffers on strap pairs, M8 at 5.2 um; every ECO stage routes every net)
+     - whole flow from an empty folder, hand-off, whole sign-off, project checks
+     - 5,719 hold buffers (clock report); 47,052 own cells with a signal pin
+     - +6.0 (sign-off)
      - 0
-     - 0 router markers after the detailed route (60 min on 12 threads, peak 24.4 GB); the ECO stage's route of its changed nets stopped with DRT-1231, and its rerun with every net routed again ended with 0 markers (58.7 min, peak 27.0 GB)
-     -
+     - +3.7 (sign-off, both modes, every corner)
+     - 0
+     - ``SIGNOFF FAIL`` on the record item alone (28 passed; cell area 2.005% over T12's record, renewed at 0a7c3bf); 0 router markers in every route; drc and lvs pass; flat timing passes at both corners; DRT-1231 stopped the ECO stage's and repair round's first runs
+     - 7,081.9 (sign-off)
      - :doc:`clean_build`
 
 Continuous integration
