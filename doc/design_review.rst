@@ -1107,3 +1107,88 @@ with and without derates, and read the reports of runs T11 and P10.
      - The Clocks section describes the stage as it is, and the record
        names every added buffer.
      - none
+
+Review of the grid changes of the clean build
+---------------------------------------------
+
+The two grid changes built in runs T13 and P11 (the SRAM clock buffers
+centred on core M5 strap pairs, the second on a pair one row lower, and the
+top's M8 at a 5.2 um pitch), together with the bump map that alternates by
+column and was not changed, were reviewed from the requirements and the
+changed plan alone (sections Power and IR drop and Clocks of the
+specification). The review read documents only and measured nothing;
+figures in the failing cases are the review's own estimates from the plan's
+formulas. The covering column names what has run since, on run T13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - G1
+     - No run measures the assembled block's worst drop at the die ends:
+       the top's solver joins each partition pin into one node, which hides
+       the M8 spans fed from one end (VSS west of x = 74.5 um over
+       ``u_part0``, VDD east of x = 544.5 um over ``u_part3``), where the
+       M8 change gains most.
+     - major
+     - Open. ``make ir-map`` adds each partition's own drop at its pins, but
+       the spread along the partitions' straps is not seen; the
+       integration notes list it among the estimates.
+     - ``make ir-map`` on T13 with P11 (1.45% VDD, 1.51% VSS) for the pins;
+       none for the spread
+   * - G2
+     - With the bump map kept, each net has a 74.5 um M8 span fed from one
+       end; the plan's own formula then gives about 8.3 mV of M8 drop now
+       and 7.2 mV at the 5.2 um pitch, not the 6.1 and 5.4 mV it states.
+     - minor
+     - Open; the plan's figures were not recomputed. The measured top drop
+       at the partitions' pins stays within the top's 1.8% share.
+     - T13 sign-off ir: 7.34 mV (1.05%) VDD at ``u_part0``, 7.59 mV
+       (1.08%) VSS at ``u_part1``
+   * - G3
+     - A second SRAM clock buffer one row below the first shares a rail
+       and a via stack with it: about 1.48 mV on the stack against its
+       1.01 mV share.
+     - minor
+     - Open, not changed. No SRAM clock buffer is among the worst
+       instances of T13's top.
+     - T13 sign-off ir and ``scripts/ir_table.py``: the top's worst own
+       cells are ``clock_pad_515`` (VDD, 6.82 mV) and ``_52020_`` (VSS,
+       6.98 mV)
+   * - G4
+     - The strap rule covers only the 16 SRAM clock buffers at the clock
+       stage, not the SRAM roots, the balancing pads, the trim's clones and
+       repeaters or a later resize.
+     - minor
+     - Open. T13's worst own cell on VDD is a balancing pad
+       (``clock_pad_515``), 1.22% at 1.25 times against the assembled 3%.
+     - T13 sign-off ir
+   * - G5
+     - Neither grid change has setup and hold results at the slow and fast
+       corners of its own.
+     - major
+     - Partly covered: both changes went into the clean build together,
+       which closed timing at every corner; their separate effects were not
+       measured (*Power and static IR drop*, Run T13).
+     - T13 sign-off slack (setup +6.0 ps, hold +3.7 ps) and flat timing at
+       both corners
+   * - G6
+     - The plan credits added M5 straps in the band's middle that the built
+       option does not add, and its expected-drop table was not checked
+       against a run.
+     - minor
+     - Open; the plan's text was not changed.
+     - none
+   * - G7
+     - The burst-list SRAM's macro is named ``fakeram_256x64`` where the
+       others carry the ``fakeram7_`` prefix; a check that matches on the
+       prefix would leave its power out.
+     - minor
+     - No change: the name is the kit's. The SRAM power check counts the
+       macros by instance.
+     - ``make check-macro-power`` on P11: 7.0 mW of the specified 7 mW

@@ -55,7 +55,7 @@ Open, and the next work:
 - IR: the worst points are the supply pins of the partitions, set by bump columns that each carry one rail; a bump assignment that alternates within each column is the next change and is not made ([Power and static IR drop](runs/power_ir.rst));
 - the top's closure scripts repeat each other in their set-up (flow/iris_rdu/eco.tcl, retrim.tcl, repair.tcl, fix.tcl), and the ECO stage and second trim pass repeat the full reroute of flow/iris_rdu/route_all.tcl, which the repair round and the last ECO call; moving them onto it would rerun the released build's stages from the ECO stage on. The ECO's SRAM-pin walk repeats one in flow/iris_rdu/clock_trunk.tcl, and the top's clock stage and the partition's share their repair sequence in two scripts (flow/iris_rdu/cts.tcl and flow/common/cts.tcl);
 - the power virus does not reach the burst-list SRAM of each partition, which the requirements' virus should access every cycle; its power is counted at the specified 2 mW all the same ([Power and static IR drop](runs/power_ir.rst));
-- review items R2, R7 to R12 of the clock review, C1, C3, C4 and C8 of the trim review, R2-2, R2-3, R2-4 and R2-8 of the second pass, E-1, E-2 and E-6 of the last ECO, W1 (no lock-up latch between partition chains), W4 (a capture protocol is written in the integration notes, not tried) and V5 are open; W5 and W6 are accepted with their reasons (doc/design_review.rst);
+- review items R2, R7 to R12 of the clock review, C1, C3, C4 and C8 of the trim review, R2-2, R2-3, R2-4 and R2-8 of the second pass, E-1, E-2 and E-6 of the last ECO, G1 to G4 and G6 of the grid review (G5 partly covered by the clean build), W1 (no lock-up latch between partition chains), W4 (a capture protocol is written in the integration notes, not tried) and V5 are open; W5 and W6 are accepted with their reasons (doc/design_review.rst);
 - the system rules of the interface (write ordering, controller reset only with `rst_n`) cannot be checked by the testbench, which has no write path and no second reset source.
 
 ## RTL freeze
