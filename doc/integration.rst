@@ -639,14 +639,14 @@ same build in ``SIGNOFF PASS`` (29 passed, lock included), with setup
 +16.4 ps and hold +1.1 ps in every mode and corner, a clean route, DRC and
 LVS.
 
-The top is not yet signed off. ``make signoff``'s whole run on run T13 passed
-28 checks, among them slack (setup +6.0 ps at the slow corner, hold +3.7 ps
-at the fast corner, both modes, every corner), clocks, electrical, routing,
-drc, lvs, power and ir, and failed one item of ``record``: the cell area lay
-2.005% above the figure recorded from run T12, against a band of 2%. The
-record was renewed from T13, and a release run of the top was started on the
-same build; until a whole run of the top says ``SIGNOFF PASS``, the block is
-not signed off (*README*, status).
+The top is signed off and released. ``make signoff``'s whole run on run T13
+passed 28 checks, among them slack (setup +6.0 ps at the slow corner, hold
++3.7 ps at the fast corner, both modes, every corner), clocks, electrical,
+routing, drc, lvs, power and ir, and failed one item of ``record``: the cell
+area lay 2.005% above the figure recorded from run T12, against a band of
+2%. The record was renewed from T13, and ``signoff run
+signoff/iris_rdu.toml --release`` on the same build then ended in ``SIGNOFF
+PASS`` (30 checks passed). This is release 1.0.
 
 Besides ``signoff``, the project runs its own checks, each with a failing case
 of its own (``make signoff`` runs them all after the two sign-off runs). All

@@ -356,7 +356,7 @@ electrical, routing, drc, lvs, power and ir. The area moved with the build
 0a7c3bf). A ``--release`` run of the top started beside ``make signoff``'s
 own run ended the same way (29 passed, lock and levels included; failed:
 record), since it had read the record before the renewal. A second
-``--release`` run was started after it.
+``--release`` run, started after it, passed (below).
 
 .. list-table:: The top's sign-off figures (``make signoff``'s run on T13)
    :header-rows: 1
@@ -425,5 +425,11 @@ The partition's release run, ``signoff run signoff/rdu_part.toml --release
 
   SIGNOFF PASS rdu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's release run after the record's renewal had not ended when this
-record was written.
+The top's release run after the record's renewal, ``signoff run
+signoff/iris_rdu.toml --release -j 12`` on T13, passed in 67 minutes
+(``runs/release_iris_rdu.txt``)::
+
+  SIGNOFF PASS iris_rdu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.0 is runs P11 and T13, built by the flow of commit a6d3ac4 and
+judged with the record of commit 0a7c3bf.

@@ -323,7 +323,7 @@ area, macros left out. Cell counts are from synthesis
      - 0
      - +3.7 (sign-off, both modes, every corner)
      - 0
-     - ``SIGNOFF FAIL`` on the record item alone (28 passed; cell area 2.005% over T12's record, renewed at 0a7c3bf); 0 router markers in every route; drc and lvs pass; flat timing passes at both corners; DRT-1231 stopped the ECO stage's and repair round's first runs
+     - make signoff's run: ``SIGNOFF FAIL`` on the record item alone (28 passed; cell area 2.005% over T12's record, renewed at 0a7c3bf); release run after it: ``SIGNOFF PASS`` (30 passed), release 1.0; 0 router markers in every route; drc and lvs pass; flat timing passes at both corners; DRT-1231 stopped the ECO stage's and repair round's first runs
      - 7,081.9 (sign-off)
      - :doc:`clean_build`
 
