@@ -257,3 +257,79 @@ proc inside_block {x y} {
   return 0
 }
 
+
+# Setup swaps: every cell on a path short of margin_ps to SLVT, or an RVT cell to LVT where SLVT
+# takes its output under the hold floor, while the SLVT share allows
+proc setup_swap_passes {label margin_ps} {
+  global swap_passes swap_hold_floor_ps swap_slvt_share_max
+  for {set pass 0} {$pass < $swap_passes} {incr pass} {
+    set swapped 0
+    foreach names [path_instances max 2000 $margin_ps] {
+      foreach name $names {
+        set inst [db_inst $name]
+        if {![swappable $inst]} continue
+        if {[swap_to $inst SL min $swap_hold_floor_ps]} {
+          incr swapped
+        } elseif {[string match *_R [[$inst getMaster] getName]] && [swap_to $inst L min $swap_hold_floor_ps]} {
+          incr swapped
+        }
+      }
+    }
+    report_swap_slacks "$label setup swap $pass, $swapped cells"
+    if {!$swapped || [slvt_share] > $swap_slvt_share_max} break
+  }
+}
+
+# Clock gates whose enable still misses setup. An SLVT gate has a shorter setup check but also
+# switches its registers a few ps earlier, so a swap stays only if the enable gains and neither
+# worst slack of the block gets worse.
+proc gate_swaps {} {
+  global swap_log
+  set gate_names {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max 0 -sort_by_slack] {
+    set end [get_full_name [get_property [lindex [get_property $path points] end] pin]]
+    if {[string match */ENA $end]} {
+      lappend gate_names [string range $end 0 end-4]
+    }
+  }
+  foreach name [lsort -unique $gate_names] {
+    set inst [db_inst $name]
+    set master [[$inst getMaster] getName]
+    set twin [flavour_twin $master SL]
+    if {$twin eq ""} continue
+    set enable [get_pins $name/ENA]
+    set enable_before [get_property $enable slack_max]
+    set setup_before [functional_wns max]
+    set hold_before [functional_wns min]
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    if {[get_property $enable slack_max] <= $enable_before || [functional_wns max] < $setup_before \
+      || [functional_wns min] < $hold_before} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      continue
+    }
+    lappend swap_log [list [$inst getName] $master $twin]
+  }
+}
+
+# Hold swaps: cells on a path short of the hold margin to RVT where their setup slack allows,
+# the launching register too, since many of these paths have no logic between two registers
+proc hold_swap_passes {label} {
+  global swap_passes swap_hold_margin_ps swap_hold_setup_guard_ps swap_setup_floor_ps
+  for {set pass 0} {$pass < $swap_passes} {incr pass} {
+    set swapped 0
+    foreach names [path_instances min 2000 $swap_hold_margin_ps] {
+      foreach name $names {
+        set inst [db_inst $name]
+        if {![swappable $inst] || [string match *_R [[$inst getMaster] getName]]} continue
+        set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+        if {[llength $output] != 1 || [get_property $output slack_max] < $swap_hold_setup_guard_ps} continue
+        if {[swap_to $inst R max $swap_setup_floor_ps]} {
+          incr swapped
+        }
+      }
+    }
+    report_swap_slacks "$label hold swap $pass, $swapped cells to RVT"
+    if {!$swapped} break
+  }
+}

@@ -122,49 +122,10 @@ foreach inst [[block] getInsts] {
 }
 report_swap_slacks "ECO hold, $hold_added buffers"
 
-# Setup: every cell on a failing path to SLVT, while the share allows
-for {set pass 0} {$pass < $swap_passes} {incr pass} {
-  set swapped 0
-  foreach names [path_instances max 2000 $swap_setup_margin_ps] {
-    foreach name $names {
-      set inst [db_inst $name]
-      if {[swappable $inst] && [swap_to $inst SL min $swap_hold_floor_ps]} {
-        incr swapped
-      }
-    }
-  }
-  report_swap_slacks "ECO setup swap $pass, $swapped cells to SLVT"
-  if {!$swapped || [slvt_share] > $swap_slvt_share_max} break
-}
-
-# Clock gates whose enable still misses setup. An SLVT gate has a shorter setup check but also
-# switches its registers a few ps earlier, so a swap stays only if the enable gains and neither
-# worst slack of the block gets worse.
-set gate_names {}
-foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
-  -slack_max 0 -sort_by_slack] {
-  set end [get_full_name [get_property [lindex [get_property $path points] end] pin]]
-  if {[string match */ENA $end]} {
-    lappend gate_names [string range $end 0 end-4]
-  }
-}
-foreach name [lsort -unique $gate_names] {
-  set inst [db_inst $name]
-  set master [[$inst getMaster] getName]
-  set twin [flavour_twin $master SL]
-  if {$twin eq ""} continue
-  set enable [get_pins $name/ENA]
-  set enable_before [get_property $enable slack_max]
-  set setup_before [functional_wns max]
-  set hold_before [functional_wns min]
-  $inst swapMaster [[ord::get_db] findMaster $twin]
-  if {[get_property $enable slack_max] <= $enable_before || [functional_wns max] < $setup_before \
-    || [functional_wns min] < $hold_before} {
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    continue
-  }
-  lappend swap_log [list [$inst getName] $master $twin]
-}
+# Setup: every cell on a failing path to a faster flavour, while the share allows; clock gates
+# whose enable still misses
+setup_swap_passes "ECO" $swap_setup_margin_ps
+gate_swaps
 
 # Slew drivers still over the limit to SLVT
 foreach name [slew_violators] {
@@ -181,24 +142,8 @@ foreach name [slew_violators] {
   }
 }
 
-# Hold: cells on a failing path to RVT where their setup slack allows, the launching register
-# too, since many of these paths have no logic between two registers
-for {set pass 0} {$pass < $swap_passes} {incr pass} {
-  set swapped 0
-  foreach names [path_instances min 2000 $swap_hold_margin_ps] {
-    foreach name $names {
-      set inst [db_inst $name]
-      if {![swappable $inst] || [string match *_R [[$inst getMaster] getName]]} continue
-      set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
-      if {[llength $output] != 1 || [get_property $output slack_max] < $swap_hold_setup_guard_ps} continue
-      if {[swap_to $inst R max $swap_setup_floor_ps]} {
-        incr swapped
-      }
-    }
-  }
-  report_swap_slacks "ECO hold swap $pass, $swapped cells to RVT"
-  if {!$swapped} break
-}
+# Hold: cells on a failing path to RVT where their setup slack allows
+hold_swap_passes "ECO"
 
 # Setup: each cell on a path still short of the margin tried at the larger drives of its own
 # function and flavour, and kept at the size that gains its endpoint most, provided that
@@ -243,9 +188,7 @@ for {set pass 0} {$pass < $eco_sizing_passes} {incr pass} {
 }
 set_timing_derate -early $sdc_early_derate -cell_delay $partitions
 report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_after.rpt
-write_rows $build/reports/eco_swaps.csv "Cells swapped by flow/iris_rdu/eco.tcl: instance, old master, new master" $swap_log
 write_rows $build/reports/eco_edits.csv "Edits of flow/iris_rdu/eco.tcl: kind, instance, from, to, before, after" $eco_log
-puts [format "ECO: %d swaps, SLVT share of the top's cells %.2f%%" [llength $swap_log] [expr {100 * [slvt_share]}]]
 
 # Only the changed nets are routed again. The database before the route is kept, so that a
 # failing route can be cut down and rerun on its own (scripts/route_clip.tcl). ECO_TRIAL=1
@@ -262,9 +205,8 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 check_supplies {VDD VSS}
-save_stage $build/final.odb
 
-# Timing after the stage, extracted once the database is saved
+# Timing after the route, extracted
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/eco.spef
@@ -272,6 +214,24 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/eco.spef
 }
 read_constraints $level_sdc
+report_swap_slacks "ECO after route"
+
+# Flavour swaps on the extraction. The kit draws a cell's flavours on one footprint with the same
+# pins, so a swap needs no route and leaves the extraction as it is. The nets that the route
+# changed were estimated from placement before it: on the trial of T15's routed database the
+# worst functional setup path, an ingress clock-gate enable, lost 5.8 ps between the estimate
+# and the extraction (+3.4 to -2.4 ps).
+set_timing_derate -early [expr {$sdc_early_derate * $partition_early_path_ratio}] -cell_delay $partitions
+set swaps_before [llength $swap_log]
+setup_swap_passes "ECO after route" $swap_setup_margin_ps
+gate_swaps
+hold_swap_passes "ECO after route"
+set_timing_derate -early $sdc_early_derate -cell_delay $partitions
+puts [format "ECO: %d flavour swaps after the route" [expr {[llength $swap_log] - $swaps_before}]]
+write_rows $build/reports/eco_swaps.csv "Cells swapped by flow/iris_rdu/eco.tcl: instance, old master, new master" $swap_log
+puts [format "ECO: %d swaps, SLVT share of the top's cells %.2f%%" [llength $swap_log] [expr {100 * [slvt_share]}]]
+save_stage $build/final.odb
+
 register_latency_ps clk $macro_masters
 report_clock_tree $build/reports/eco_clock_tree.txt $macro_masters
 report_swap_slacks "ECO after"
