@@ -5,7 +5,7 @@ iris_rdu,bench_random_beats_per_cycle,2.228
 iris_rdu,bench_read_beats_per_cycle,3.8
 iris_rdu,bench_workload_end_ns,2838
 iris_rdu,bench_workload_start_ns,616
-iris_rdu,cell_area_um2,7081.86
+iris_rdu,cell_area_um2,6794.02
 iris_rdu,core_area_um2,118592
 iris_rdu,die_area_um2,120344
 iris_rdu,excepted_endpoints,456
