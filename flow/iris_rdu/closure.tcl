@@ -333,3 +333,24 @@ proc hold_swap_passes {label} {
     if {!$swapped} break
   }
 }
+
+# Drivers of pins still over the slew limit to SLVT; with fall_back 1, an RVT driver to LVT where
+# SLVT takes its output under the hold floor
+proc slew_driver_swaps {fall_back} {
+  global swap_hold_floor_ps
+  foreach name [slew_violators] {
+    set pin [get_pins $name]
+    if {$pin eq "" || [$pin instance] eq "NULL"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[get_property $pin direction] ne "output"} {
+      set iterm [[$iterm getNet] getFirstOutput]
+      if {$iterm eq "NULL"} continue
+    }
+    set inst [$iterm getInst]
+    if {![swappable $inst]} continue
+    if {![swap_to $inst SL min $swap_hold_floor_ps] && $fall_back \
+      && [string match *_R [[$inst getMaster] getName]]} {
+      swap_to $inst L min $swap_hold_floor_ps
+    }
+  }
+}

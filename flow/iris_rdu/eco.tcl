@@ -127,20 +127,9 @@ report_swap_slacks "ECO hold, $hold_added buffers"
 setup_swap_passes "ECO" $swap_setup_margin_ps
 gate_swaps
 
-# Slew drivers still over the limit to SLVT
-foreach name [slew_violators] {
-  set pin [get_pins $name]
-  if {$pin eq "" || [$pin instance] eq "NULL"} continue
-  set iterm [sta::sta_to_db_pin $pin]
-  if {[get_property $pin direction] ne "output"} {
-    set iterm [[$iterm getNet] getFirstOutput]
-    if {$iterm eq "NULL"} continue
-  }
-  set inst [$iterm getInst]
-  if {[swappable $inst]} {
-    swap_to $inst SL min $swap_hold_floor_ps
-  }
-}
+# Slew drivers still over the limit to SLVT. The fall-back to LVT is left to the pass after the
+# route, so that this stage's changed nets stay those of its runs so far.
+slew_driver_swaps 0
 
 # Hold: cells on a failing path to RVT where their setup slack allows
 hold_swap_passes "ECO"
@@ -220,11 +209,14 @@ report_swap_slacks "ECO after route"
 # pins, so a swap needs no route and leaves the extraction as it is. The nets that the route
 # changed were estimated from placement before it: on the trial of T15's routed database the
 # worst functional setup path, an ingress clock-gate enable, lost 5.8 ps between the estimate
-# and the extraction (+3.4 to -2.4 ps).
+# and the extraction (+3.4 to -2.4 ps). In the clean build's first ECO run, one AND5x1 net that
+# the route had changed ended 1.2 ps over the slew limit at five loads.
 set_timing_derate -early [expr {$sdc_early_derate * $partition_early_path_ratio}] -cell_delay $partitions
 set swaps_before [llength $swap_log]
 setup_swap_passes "ECO after route" $swap_setup_margin_ps
 gate_swaps
+slew_driver_swaps 1
+report_swap_slacks "ECO after route, slew drivers"
 hold_swap_passes "ECO after route"
 set_timing_derate -early $sdc_early_derate -cell_delay $partitions
 puts [format "ECO: %d flavour swaps after the route" [expr {[llength $swap_log] - $swaps_before}]]
