@@ -80,7 +80,7 @@ outputs-part: eco-part
 	  env LEVEL=rdu_part $(openroad) -log $(part)/outputs.log flow/common/outputs.tcl
 
 gds-part: outputs-part
-	$(stage) $(part)/final.gds $(part)/final.def flow/common/gds.sh -- \
+	$(stage) $(part)/final.gds $(part)/final.def flow/common/gds.sh flow/common/def_stub_ends.py -- \
 	  flow/common/gds.sh rdu_part "$(part_macros)"
 
 views-part: outputs-part

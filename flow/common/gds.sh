@@ -29,8 +29,12 @@ for extra in "$@"; do
   cell_gds+=" $extra"
 done
 
+# The router's end stubs shorter than half a wire's width are folded into their wires, since
+# KLayout draws them shorter than the database holds them (flow/common/def_stub_ends.py)
+"${PYTHON_EXE:-python3}" "$(dirname "$0")/def_stub_ends.py" "$build/final.def" "$build/final_gds.def"
+
 # The kit's SRAMs have no layout, so their cells stay empty in the GDS
-GDS_ALLOW_EMPTY='fakeram.*|fakeregfile.*' klayout -zz -rd design_name="$level" -rd in_def="$build/final.def" \
+GDS_ALLOW_EMPTY='fakeram.*|fakeregfile.*' klayout -zz -rd design_name="$level" -rd in_def="$build/final_gds.def" \
   -rd in_files="$cell_gds" -rd seal_file="" -rd out_file="$build/final.gds" \
   -rd tech_file="$build/klayout.lyt" -rd layer_map="" -r "$FLOW_HOME/util/def2stream.py" \
   2>&1 | tee "$build/gds.log"

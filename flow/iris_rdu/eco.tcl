@@ -194,8 +194,13 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 check_supplies {VDD VSS}
+save_stage $build/final.odb
 
-# Timing after the route, extracted
+# Timing after the route, extracted once the database is saved: extract_parasitics drops the
+# router's patches from the database that it reads and writes every wire again as one chained
+# path (flow/common/extract.tcl), and KLayout draws those paths with other ends than the
+# database holds (27,428 V1 enclosure and 3,228 corner-spacing misses in sign-off's DRC of the
+# clean build's first ECO, which saved after its extraction)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/eco.spef
@@ -219,10 +224,13 @@ slew_driver_swaps 1
 report_swap_slacks "ECO after route, slew drivers"
 hold_swap_passes "ECO after route"
 set_timing_derate -early $sdc_early_derate -cell_delay $partitions
-puts [format "ECO: %d flavour swaps after the route" [expr {[llength $swap_log] - $swaps_before}]]
+set route_swaps [lrange $swap_log $swaps_before end]
+puts [format "ECO: %d flavour swaps after the route" [llength $route_swaps]]
 write_rows $build/reports/eco_swaps.csv "Cells swapped by flow/iris_rdu/eco.tcl: instance, old master, new master" $swap_log
 puts [format "ECO: %d swaps, SLVT share of the top's cells %.2f%%" [llength $swap_log] [expr {100 * [slvt_share]}]]
-save_stage $build/final.odb
+# The saved database gets these swaps from flow/iris_rdu/eco_swaps.tcl, in a session that reads
+# it without extracting
+write_rows $build/eco_route_swaps.csv "Flavour swaps after the ECO route, for flow/iris_rdu/eco_swaps.tcl: instance, old master, new master" $route_swaps
 
 register_latency_ps clk $macro_masters
 report_clock_tree $build/reports/eco_clock_tree.txt $macro_masters

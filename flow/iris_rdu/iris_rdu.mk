@@ -117,15 +117,16 @@ route-top: grt-top
 	$(top_stage) $(top)/routed.odb $(top)/grt.odb flow/common/detail_route.tcl $(top_late_tcl) -- \
 	  env LEVEL=iris_rdu $(top_route_openroad) -log $(top)/route.log flow/common/detail_route.tcl
 
-# One ECO stage on the routed database: clock trim, repair, swaps and sizing, and a route of the
-# changed nets
+# One ECO stage on the routed database: repair, swaps and sizing, a route of the changed nets,
+# and the flavour swaps chosen on its extraction put into the database saved before it
 eco-top: route-top
 	$(top_stage) $(top)/routed.spef $(top)/routed.odb flow/common/extract.tcl $(top_late_tcl) -- \
 	  env LEVEL=iris_rdu $(top_openroad) -log $(top)/extract.log flow/common/extract.tcl
 	$(top_stage) $(top)/final.odb $(top)/routed.odb $(top)/routed.spef flow/iris_rdu/eco.tcl flow/iris_rdu/closure.tcl \
-	  flow/common/eco_route.tcl flow/iris_rdu/clock_trim.tcl flow/iris_rdu/clock_trunk.tcl flow/common/clock.tcl \
-	  $(top_late_tcl) -- \
-	  env LEVEL=iris_rdu $(top_route_openroad) -log $(top)/eco.log flow/iris_rdu/eco.tcl
+	  flow/iris_rdu/eco_swaps.tcl flow/common/eco_route.tcl flow/iris_rdu/clock_trim.tcl flow/iris_rdu/clock_trunk.tcl \
+	  flow/common/clock.tcl $(top_late_tcl) -- \
+	  env LEVEL=iris_rdu sh -c '$(top_route_openroad) -log $(top)/eco.log flow/iris_rdu/eco.tcl \
+	    && $(top_openroad) -log $(top)/eco_swaps.log flow/iris_rdu/eco_swaps.tcl'
 
 outputs-top: eco-top
 	$(top_stage) $(top)/final.spef $(top)/final.odb flow/common/outputs.tcl constraints/iris_rdu.shift.sdc \
@@ -133,7 +134,7 @@ outputs-top: eco-top
 	  env LEVEL=iris_rdu $(top_openroad) -log $(top)/outputs.log flow/common/outputs.tcl
 
 gds-top: outputs-top handoff-part
-	$(top_stage) $(top)/final.gds $(top)/final.def build/rdu_part/handoff/rdu_part.gds flow/common/gds.sh -- \
+	$(top_stage) $(top)/final.gds $(top)/final.def build/rdu_part/handoff/rdu_part.gds flow/common/gds.sh flow/common/def_stub_ends.py -- \
 	  flow/common/gds.sh iris_rdu "fakeregfile_64x64" build/rdu_part/handoff/rdu_part.gds
 
 views-top: outputs-top
