@@ -1227,8 +1227,11 @@ the partition of run P11.
        that each step changes (``global_route -start_incremental`` and
        ``-end_incremental``), and the clock report after the tree reads the
        final routes (``grt_slow.spef``).
-     - T14's clock report after the tree (103.0 ps of skew at slow); the
-       incremental stage in the next run
+     - T14's clock report after the tree (103.0 ps of skew at slow); T15
+       and T16 with the incremental stage: 44.8 ps at slow and 49.0 ps at
+       fast after the tree, and after the route 65.1 and 40.2 ps (T15),
+       60.3 and 42.5 ps (T16, final database). The route still moves the
+       tree's mean 19 ps earlier at slow (T16), so K1 is open in part.
    * - K2
      - The ECO recomputes the target, so one leaf made 12 ps late by the
        detailed route moves every sub-root, SRAM root and partition feed,
@@ -1252,7 +1255,10 @@ the partition of run P11.
        clock tree on its own extraction, and sign-off and flat timing judge
        the final database.
      - T15 sign-off (the old ECO); a trial of the new ECO on T15's routed
-       database (functional setup -2.4 ps, hold +3.3 ps on its extraction)
+       database (functional setup -2.4 ps, hold +3.3 ps on its extraction);
+       T16's ECO stage in the clean build of release 1.1, with flavour
+       swaps on its own extraction after the route (setup +3.0 ps, hold
+       +3.3 ps, no slew miss) and its sign-off
    * - K4
      - The global-route estimate of the clock is never measured against the
        extraction, and the 15 ps tree-to-route limit appears nowhere.

@@ -535,6 +535,14 @@ detailed router then follows the same guides. The stages are:
    their own function and flavour. Only the new and resized cells move,
    and only the nets that the stage changed are routed again
    (``flow/common/eco_route.tcl``). Any router marker left fails the stage.
+   On its own extraction after that route, the stage runs its setup,
+   clock-gate, slew-driver and hold swaps once more, since a swap needs no
+   route. A setup or slew-driver swap whose SLVT twin breaks the hold floor
+   falls back to LVT for an RVT cell. In the trial on T15's routed database
+   the worst setup path lost 5.8 ps between the placement estimate and the
+   extraction, and in the clean build of release 1.1 one net changed by the
+   route ended 1.2 ps over the slew limit; the swaps after the route took
+   both back (Release 1.1, section Flavour swaps after the ECO route).
 
 The kit's LVT, RVT and SLVT cells share one layout apart from the implant,
 so a swap changes no wire. Clock buffers, latches, SRAMs and partitions are

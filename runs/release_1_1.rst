@@ -534,3 +534,52 @@ against -41.1 ps, -58.0 ps and 7 slew misses after the ECO with clock edits.
 That puts the top at 2,348 hold buffers. The trial's database was not
 signed off, so setup is 2.4 ps short in the flow's view and not judged by
 sign-off; its figures are the stage's own.
+
+Flavour swaps after the ECO route
+---------------------------------
+
+The worst functional setup path of that trial, read on its final database
+and extraction (OpenROAD on 4 threads, commit 2f28bdc's procedures), ran
+from ``axi3_araddr[1]`` to the enable of
+``gen_client[3].u_ingress.u_ingress_register.u_skid_gate.u_icg``, an
+``ICGx2`` clocked 145 ps before the port's reference. It held the RVT hold
+buffer ``hold14674`` (35.9 ps), placed at global route, and its changed nets
+had cost it 5.8 ps between the placement estimate before the ECO route
+(+3.4 ps) and the extraction after it (-2.4 ps).
+
+A cell's three flavours share one footprint and one set of pins in the
+kit, so a flavour swap needs no route and leaves the extraction valid. The
+ECO stage (commit 2f28bdc) now runs its setup swaps, its clock-gate swaps and
+its hold swaps once more on its own extraction after the route, with the
+same floors and the partition arcs scaled as in its hold repair, and saves
+the database again. A setup swap whose SLVT twin takes the cell's output
+under the hold floor now tries the LVT twin, before and after the route.
+Those steps run on the trial's final database and extraction, outside make
+(4 threads)::
+
+  Swap ECO after route: setup WNS -2.4 ps, hold WNS 3.3 ps, 0 slew misses
+  Swap ECO after route setup swap 0, 1 cells: setup WNS 3.4 ps, hold WNS 3.3 ps, 0 slew misses
+  Swap ECO after route hold swap 0, 0 cells to RVT: setup WNS 3.4 ps, hold WNS 3.3 ps, 0 slew misses
+  ECO: 1 flavour swaps after the route
+
+The one swap was ``hold14674`` to SLVT. The stage's steps before the route,
+with the LVT fall-back, ran on T15's routed database up to the trial's stop
+(``ECO_TRIAL=1``): 59 setup swaps against 55, and the same +3.4 ps setup
+after sizing, with hold at +2.5 ps. Neither database was signed off.
+
+The sign-off record of the top's cell area (``runs/signoff.csv``) was
+renewed from that final database with ``signoff run --only placement
+--record``: 6,794.0 um2, against T13's 7,081.9 um2. Its other figures
+(wire length 639,092 um on T15 against the recorded 630,558 um, power, and
+slack against 2% of the period) lie within the record's 2% band on T15's
+sign-off, apart from slack, which the trial brings back within it.
+
+The clean build
+---------------
+
+The clean build of release 1.1 (runs P12 and T16) is recorded in [Clean
+build of release 1.1: runs P12 and T16]. Its partition is signed off and
+released. Its top's ECO stage, run in make on 12 threads, needed the
+slew-driver swap after the route (e0e53b3), and its first sign-off failed
+``lvs`` and ``drc`` on the GDS (a04e608 fixes both causes); the top of
+release 1.1 is not signed off at the commit of this record.

@@ -350,6 +350,30 @@ area, macros left out. Cell counts are from synthesis
      - 0 router markers in the route and in the ECO's changed-net route (869 nets), no DRT-1231
      -
      - :doc:`release_1_1`; register skew 44.8 ps slow and 49.0 ps fast after the tree, 65.1 and 40.2 ps after the route, 112.6 ps slow after the ECO
+   * - P12
+     - rdu_part
+     - 2f28bdc to e0e53b3 (clean build of release 1.1; ECO stage also routes the nets of DRT-1231's cause)
+     - hand-off, whole sign-off, release run at ab517aa (``SIGNOFF PASS``, 29 passed)
+     - 33,361 synthesized
+     - +16.6 (sign-off)
+     - 0
+     - +1.1 (sign-off)
+     - 0
+     - ``SIGNOFF PASS`` (28 passed) in both makes of the build; 0 router markers (route 68.0 min, ECO 14.4 min with 87 changed nets, on 8 threads)
+     - 6,432.6 (sign-off)
+     - :doc:`clean_build_1_1`
+   * - T16
+     - iris_rdu
+     - 2f28bdc to a04e608 (clean build of release 1.1: no clock edit in the ECO stage, flavour swaps on its extraction after the route)
+     - second ECO stage, hand-off, ``signoff run`` stopped after 42 min with ``lvs`` and ``drc`` failed; a third ECO stage and sign-off running at the commit of this record
+     - 2,349 hold buffers (clock report); 6,793.8 um2 top cell area (sign-off placement)
+     - +3.0 (functional, ECO's extraction); slack passed in sign-off
+     -
+     - +3.3 (functional, ECO's extraction)
+     - 0
+     - 0 router markers in the route and in the ECO's changed-net route (458 nets); sign-off drc: 27,428 V1 enclosure, 3,242 corner-spacing and 4 spacing misses from wires that the extraction had rewritten before the save, and 3 GDS slivers (fixed at a04e608)
+     - 6,793.8 (sign-off placement)
+     - :doc:`clean_build_1_1`; register skew 44.8 / 49.0 ps after the tree, 60.3 / 42.5 ps final (slow / fast)
 
 Continuous integration
 ----------------------

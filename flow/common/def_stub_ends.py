@@ -29,22 +29,18 @@ STUB_Y = re.compile(r"\( \* (\d+) \)(\s+)\( \* (\d+) 0 \)(?=\s*(?:;|NEW\b))")
 def fold(text):
     count = 0
 
-    def keep_x(match):
-        nonlocal count
-        if abs(int(match.group(1)) - int(match.group(3))) >= HALF_WIDTH:
-            return match.group(0)
-        count += 1
-        return f"( {match.group(1)} * )"
+    def folder(point):
+        """A replacement that keeps the stub's first point, given that point's format."""
+        def replace(match):
+            nonlocal count
+            if abs(int(match.group(1)) - int(match.group(3))) >= HALF_WIDTH:
+                return match.group(0)
+            count += 1
+            return point.format(match.group(1))
+        return replace
 
-    def keep_y(match):
-        nonlocal count
-        if abs(int(match.group(1)) - int(match.group(3))) >= HALF_WIDTH:
-            return match.group(0)
-        count += 1
-        return f"( * {match.group(1)} )"
-
-    text = STUB_X.sub(keep_x, text)
-    text = STUB_Y.sub(keep_y, text)
+    text = STUB_X.sub(folder("( {} * )"), text)
+    text = STUB_Y.sub(folder("( * {} )"), text)
     return text, count
 
 

@@ -4,43 +4,46 @@ Iris-RDU is the read-deduplication and reorder unit of an HBM3 controller, in AS
 
 ![iris_rdu after its last ECO, run T13 (the clean build)](runs/iris_rdu_final.png)
 
-Release 1.0 of the block is runs P11 (partition) and T13 (top) of one clean `make -j2 signoff` from an empty build folder ([Clean build: runs P11 and T13](runs/clean_build.rst)), judged at commit 0a7c3bf; its flow is that commit's, so `git checkout 0a7c3bf` followed by `make signoff` rebuilds it. Release 1.1, which closes the top in one route and one ECO, is in progress ([Release 1.1](runs/release_1_1.rst)). Status at the commit that carries these figures:
+Release 1.0 of the block is runs P11 (partition) and T13 (top) of one clean `make -j2 signoff` from an empty build folder ([Clean build: runs P11 and T13](runs/clean_build.rst)), judged at commit 0a7c3bf; its flow is that commit's, so `git checkout 0a7c3bf` followed by `make signoff` rebuilds it. Release 1.1, which closes the top in one route and one ECO, is being built: the clean build of runs P12 and T16 started from an empty folder at commit 2f28bdc and goes on from its stage stamps at commit a04e608 ([Clean build of release 1.1: runs P12 and T16](runs/clean_build_1_1.rst), [Release 1.1](runs/release_1_1.rst)). Status at the commit that carries these figures:
 
-- **Partition `rdu_part`: signed off and released (1.0).** `make signoff`'s run gave `SIGNOFF PASS rdu_part: 28 passed`, and `signoff run signoff/rdu_part.toml --release` on the same build gave `SIGNOFF PASS rdu_part: 29 passed` (lock included) ([runs/release_rdu_part.txt](runs/release_rdu_part.txt)).
-- **Top `iris_rdu`: signed off and released (1.0).** `make signoff`'s whole run on T13 passed 28 checks and failed one item of `record` (cell area 2.005% above T12's record, against 2%). After the record's renewal (commit 0a7c3bf), `signoff run signoff/iris_rdu.toml --release` on the same build gave `SIGNOFF PASS iris_rdu: 30 passed` ([runs/release_iris_rdu.txt](runs/release_iris_rdu.txt)).
-- **Release 1.1: flow changed, not yet closed.** The top's clock tree is now trimmed on its global routes before any net is routed in detail, hold is repaired once there, and one ECO stage routes only the nets that it changes; the cause of DRT-1231 was found and the changed-net route no longer stops. In run T15 (from T13's placement, with P11) the tree came out of the global-route stage at 44.8 ps of register skew at slow and 49.0 ps at fast, and the detailed route left 65.1 and 40.2 ps. T15's ECO, which still split and padded clock leaves on placement estimates, took the skew to 112.6 ps, and its sign-off gave `SIGNOFF FAIL iris_rdu: 27 passed; failed: slack, electrical, record` (setup -41.1 ps, hold -58.0 ps, 3 to 7 slew misses), with 2,496 hold buffers, 6,810.5 um2 of top cell area and 132.9 mW. The ECO now leaves the tree alone; a trial of it on T15's routed database ended at setup -2.4 ps, hold +3.3 ps and no slew miss in its own extraction, not signed off. No clean build of 1.1 has run, so the targets below are release 1.0's.
+- **Partition `rdu_part`: signed off and released (1.1, run P12).** `make signoff`'s run gave `SIGNOFF PASS rdu_part: 28 passed` in each of the build's makes that reached it, and `signoff run signoff/rdu_part.toml --release` on the build, at commit ab517aa, gave `SIGNOFF PASS rdu_part: 29 passed`, lock included ([runs/release_1_1_rdu_part.txt](runs/release_1_1_rdu_part.txt)). Its figures equal P11's (release 1.0, [runs/release_rdu_part.txt](runs/release_rdu_part.txt)); the commits after ab517aa change no input of its stages apart from the GDS merge script, which folds nothing in its DEF.
+- **Top `iris_rdu`: release 1.0 stands (T13); release 1.1 (T16) is not signed off.** T16's tree and global route came out as T15's, its route left no marker, and its ECO stage ended at setup +3.0 ps, hold +3.3 ps and no slew miss on its own extraction, with 2,349 hold buffers and 6,793.8 um2 of cell area. Its sign-off in make passed 17 checks, slack (39 items), electrical and the function checks among them, and failed `lvs` and `drc`: three GDS slivers where KLayout drew a router's short wire end 6 nm shorter than the database, and 31,000 DRC misses from wires that the ECO stage's own extraction had rewritten before it saved the database. Both causes are fixed at a04e608 (a GDS merged with the fix passed `signoff run --only lvs`), and the ECO stage and all after it were running again at that commit when these figures were written. T15's sign-off (`SIGNOFF FAIL`, setup -41.1 ps, hold -58.0 ps with the old ECO's clock edits) is the last whole sign-off of a 1.1 top.
 
 ## Targets and results
 
-Each figure names the run that made it. Runs P1 to P11 and T1 to T13 are recorded in [runs/runs.rst](runs/runs.rst), each with its commit. The figures come from the clean build: run P11 (the partition, flow of commit 263b19e, built from an empty folder) and run T13 (the top, last flow commit a6d3ac4), with `make signoff`'s whole `signoff run` of each level and the project's checks in the same make, read from its logs. T13's sign-off figures are those of a run that failed only its record item (see above).
+Each figure names the run that made it. Runs P1 to P12 and T1 to T16 are recorded in [runs/runs.rst](runs/runs.rst), each with its commit. Release 1.0's figures come from its clean build: run P11 (the partition, flow of commit 263b19e, built from an empty folder) and run T13 (the top, last flow commit a6d3ac4), with `make signoff`'s whole `signoff run` of each level and the project's checks in the same make, read from its logs; T13's sign-off figures are those of a run that failed only its record item. Release 1.1's figures come from runs P12 and T16 of the clean build of 1.1 (commits 2f28bdc to a04e608): P12's from its whole `signoff run`, T16's from its ECO stage's log, its clock reports and its `signoff run` that was stopped after 42 minutes (T16's ECO stage of commit e0e53b3); the checks that run did not reach say "not yet run".
 
-| target | specification | measured | run |
-|---|---|---|---|
-| sustained read bandwidth (workload) | at least 3.8 beats per cycle | 3.8 | P11 and T13 sign-off, bench |
-| uncontended miss latency | at most 12 cycles | 9 | P11 and T13 sign-off, bench |
-| line and branch coverage | at least 90% each | pass at both levels | P11 and T13 sign-off, coverage |
-| mutants caught | the bars of the limits | pass at both levels | P11 and T13 sign-off, mutants |
-| partition cells (planned 22,000, limit 44,000) | | 33,361 synthesized, 38,227 with a signal pin after repair | P11 (sign-off, check-slvt) |
-| top own cells (planned 15,000, limit 30,000) | | 35,715 synthesized, 47,052 with a signal pin after the closure stages | T13 sign-off, check-slvt |
-| partition utilization, outline | 56%, 4:3; die at most 15,800 um2 | 55.9% of a 142.56 x 106.92 um core, die 144.72 x 109.08 um (15,786 um2) | P11 |
-| top outline | die at most 120,400 um2 | 619.06 x 194.40 um (120,345 um2) | T13 sign-off, goals |
-| channels between partitions | at most 10 um | 9.936 um | T13 (check-channels) |
-| partition setup and hold | slack not negative | setup +16.4 ps, hold +1.1 ps, every mode and corner | P11 sign-off |
-| top clock skew between its registers | at most 50 ps | 79.7 ps slow and 56.1 ps fast; 75 of 9,955 registers lie more than 25 ps from the mean at slow (sign-off's port-register skew passes, 29.8 ps against 55.6 ps) | T13 (clock report, sign-off clocks) |
-| top partition clock pins against target | within 15 ps | -4.1 to +7.5 ps slow, -0.9 to +8.6 ps fast | T13 (clock report) |
-| top setup and hold | slack not negative | setup +6.0 ps (slow), hold +3.7 ps (fast), both modes, every corner | T13 sign-off |
-| top routing, DRC, LVS | clean | 0 router markers; routing, drc and lvs pass | T13 sign-off |
-| equivalence with the RTL | equal | both levels equal (`equiv`, `rtl`) | P11, T13 sign-off |
-| gate-level simulation | every test passes | partition 24 of 24; top 24 of 24 | P11, T13 sign-off |
-| slew and capacitance | within the kit's limits | both levels within; clock slew 57.8 ps at most (typical, against 60 ps) | P11, T13 sign-off |
-| SLVT share | at most 28% of cells | partition 16.61%; top own 5.11% and assembled block 13.90% | P11, T13 (check-slvt) |
-| scan shift through every chain | no mismatch | pass on the final netlists: partition 8 chains, top 8 chains and the `reg_clk` chain | P11, T13 (scan-shift) |
-| four-state reset simulation | no control output unknown after reset | pass | T13 make signoff (four-state) |
-| flat timing of the assembled block | slack not negative | slow: setup +5.99 ps, hold +18.35 ps; fast: setup +157.57 ps, hold +2.76 ps | T13 with P11 (flat-timing) |
-| static IR drop at virus power, by level | top 1.8%, partition 0.6% per rail | top VDD 7.34 mV (1.05%) at the `u_part0` pins, VSS 7.59 mV (1.08%) at the `u_part1` pins; partition VDD 0.80 mV (0.11%), VSS 0.84 mV (0.12%) | T13, P11 sign-off (ir) |
-| static IR drop at 1.25 x virus power, assembled | at most 3% per rail | VDD 8.60 mV (1.23%) and VSS 9.08 mV (1.30%), both at top cells in the band's middle, with each partition's current fed at its own supply vias; 10.18 mV (1.45%) and 10.55 mV (1.51%) with each partition's pins joined into one node, release 1.0's method | T13 with P11 (`scripts/ir_map.py` at commit b05e019) |
-| power at virus activity | | top 133.7 mW with the four partitions at 21.93 mW each; partition 21.93 mW | T13, P11 sign-off (power) |
-| SRAM power of the power run | 7 mW per partition, 16 mW top | partition 7.0 mW; top 16.0 mW (0.37 mW more from switching of the SRAM output nets) | P11, T13 (check-macro-power) |
+| target | specification | release 1.1 (P12, T16) | release 1.0 measured | 1.0 run |
+|---|---|---|---|---|
+| sustained read bandwidth (workload) | at least 3.8 beats per cycle | 3.8 (P12 sign-off; T16's bench passed) | 3.8 | P11 and T13 sign-off, bench |
+| uncontended miss latency | at most 12 cycles | 9 (P12 sign-off; T16's bench passed) | 9 | P11 and T13 sign-off, bench |
+| line and branch coverage | at least 90% each | pass (P12 sign-off, T16's stopped run) | pass at both levels | P11 and T13 sign-off, coverage |
+| mutants caught | the bars of the limits | pass (P12 sign-off, T16's stopped run) | pass at both levels | P11 and T13 sign-off, mutants |
+| partition cells (planned 22,000, limit 44,000) | | 33,361 synthesized (P12) | 33,361 synthesized, 38,227 with a signal pin after repair | P11 (sign-off, check-slvt) |
+| top own cells (planned 15,000, limit 30,000) | | 35,715 synthesized (T16) | 35,715 synthesized, 47,052 with a signal pin after the closure stages | T13 sign-off, check-slvt |
+| partition utilization, outline | 56%, 4:3; die at most 15,800 um2 | as 1.0 (P12) | 55.9% of a 142.56 x 106.92 um core, die 144.72 x 109.08 um (15,786 um2) | P11 |
+| top outline | die at most 120,400 um2 | as 1.0 (T16) | 619.06 x 194.40 um (120,345 um2) | T13 sign-off, goals |
+| channels between partitions | at most 10 um | same floorplan; the check was not run on T16 | 9.936 um | T13 (check-channels) |
+| partition setup and hold | slack not negative | setup +16.6 ps, hold +1.1 ps (P12 sign-off) | setup +16.4 ps, hold +1.1 ps, every mode and corner | P11 sign-off |
+| top clock skew between its registers | at most 50 ps | after the tree 44.8 ps slow, 49.0 ps fast; final 60.3 ps slow (miss), 42.5 ps fast (T16 clock reports) | 79.7 ps slow and 56.1 ps fast; 75 of 9,955 registers lie more than 25 ps from the mean at slow (sign-off's port-register skew passes, 29.8 ps against 55.6 ps) | T13 (clock report, sign-off clocks) |
+| top partition clock pins against target | within 15 ps | after the tree -7.1 to +13.8 ps slow; final +0.5 to +25.0 ps slow and +4.4 to +16.3 ps fast, `u_part3` missing (T16 clock reports) | -4.1 to +7.5 ps slow, -0.9 to +8.6 ps fast | T13 (clock report) |
+| top setup and hold | slack not negative | +3.0 ps and +3.3 ps on the ECO stage's extraction; sign-off's slack check passed in the stopped run (T16) | setup +6.0 ps (slow), hold +3.7 ps (fast), both modes, every corner | T13 sign-off |
+| top routing, DRC, LVS | clean | 0 router markers; drc and lvs failed (T16's stopped run; causes fixed at a04e608, not yet run) | 0 router markers; routing, drc and lvs pass | T13 sign-off |
+| equivalence with the RTL | equal | both levels equal (P12, T16's stopped run) | both levels equal (`equiv`, `rtl`) | P11, T13 sign-off |
+| gate-level simulation | every test passes | 24 of 24 at both levels (P12, T16's stopped run) | partition 24 of 24; top 24 of 24 | P11, T13 sign-off |
+| slew and capacitance | within the kit's limits | within at both levels (P12 sign-off, T16's stopped run) | both levels within; clock slew 57.8 ps at most (typical, against 60 ps) | P11, T13 sign-off |
+| SLVT share | at most 28% of cells | partition 16.61% (P11's database, unchanged); top own 4.99% (T16 ECO stage); assembled not yet run | partition 16.61%; top own 5.11% and assembled block 13.90% | P11, T13 (check-slvt) |
+| scan shift through every chain | no mismatch | not yet run on T16 | pass on the final netlists: partition 8 chains, top 8 chains and the `reg_clk` chain | P11, T13 (scan-shift) |
+| four-state reset simulation | no control output unknown after reset | not yet run on T16 | pass | T13 make signoff (four-state) |
+| flat timing of the assembled block | slack not negative | not yet run on T16 | slow: setup +5.99 ps, hold +18.35 ps; fast: setup +157.57 ps, hold +2.76 ps | T13 with P11 (flat-timing) |
+| static IR drop at virus power, by level | top 1.8%, partition 0.6% per rail | partition as 1.0 (P12 sign-off); top not yet run | top VDD 7.34 mV (1.05%) at the `u_part0` pins, VSS 7.59 mV (1.08%) at the `u_part1` pins; partition VDD 0.80 mV (0.11%), VSS 0.84 mV (0.12%) | T13, P11 sign-off (ir) |
+| static IR drop at 1.25 x virus power, assembled | at most 3% per rail | not yet run on T16 | VDD 8.60 mV (1.23%) and VSS 9.08 mV (1.30%), both at top cells in the band's middle, with each partition's current fed at its own supply vias; 10.18 mV (1.45%) and 10.55 mV (1.51%) with each partition's pins joined into one node, release 1.0's method | T13 with P11 (`scripts/ir_map.py` at commit b05e019) |
+| power at virus activity | | top 133.7 mW with the four partitions at 21.93 mW each; partition 21.93 mW | partition 21.93 mW (P12); top not yet run | T13, P11 sign-off (power) |
+| SRAM power of the power run | 7 mW per partition, 16 mW top | not yet run on T16 | partition 7.0 mW; top 16.0 mW (0.37 mW more from switching of the SRAM output nets) | P11, T13 (check-macro-power) |
+| top hold buffers | at most 2,800 (half of T13's) | 2,349 (T16 clock report) | 5,719 | T13 clock report |
+| top cell area | at most 6,900 um2 | 6,793.8 um2 (T16, sign-off placement) | 7,081.9 um2 | T13 sign-off |
+| power at virus activity, top | not above T13's 133.7 mW | not yet run on T16 | 133.7 mW | T13 sign-off |
+| one `make -j2 signoff` from an empty folder | within 6 hours, unattended | not met: T16's build was stopped twice; to the top's hand-off views in 4 h 04 min of wall time with one restart; about 4 h 50 min laid end to end | about 9.1 hours laid end to end | P11, T13 |
 
 ## What is closed and what is open
 
@@ -54,14 +57,19 @@ Done for release 1.1, with its records in [Release 1.1](runs/release_1_1.rst):
 - the minimum input and output delays stay 0 with their reasoning in the specification's timing budget, and are stated as a requirement on the senders in the integration notes;
 - the top's closure stages are one ECO stage on one set-up (flow/iris_rdu/closure.tcl) and one changed-net route (flow/common/eco_route.tcl); the second trim, repair round, swap and last ECO stages are gone with their full reroutes.
 
+Done for release 1.1 since, with its records in [Clean build of release 1.1: runs P12 and T16](runs/clean_build_1_1.rst):
+- the top's ECO stage makes no clock edit, and runs its setup, clock-gate, slew-driver and hold swaps once more on its own extraction after the route (a swap needs no route); on a trial of T15's routed database that took the worst setup path from -2.4 to +3.4 ps, and in T16 it ended at +3.0 ps setup, +3.3 ps hold and no slew miss;
+- the clean build of 1.1 from an empty folder ran to the top's hand-off: P12 signed off and released, T16 with 2,349 hold buffers (target 2,800) and 6,793.8 um2 of top cell area (target 6,900); each stage's wall time and peak memory, and the critical path through the two levels, are recorded (`scripts/stage_table.py` tabulates build/stage_times.tsv);
+- the top's ECO stage saves its database before extracting, and the GDS merge folds router end stubs shorter than half a wire's width (`flow/common/def_stub_ends.py`), the two causes of T16's failed `lvs` and `drc`.
+
 Open, and the next work:
-- the top's ECO stage is not yet closed: T15's ECO broke the tree and failed sign-off (above), and the ECO without clock edits reached setup -2.4 ps in its own extraction on T15's routed database, which sign-off has not judged. A try with global-route estimates of the changed nets stopped with RSZ-0074;
-- no clean build of release 1.1 has run, so the 6-hour goal for one `make signoff`, the targets of 2,800 hold buffers, 6,900 um2 of top cell area and 133.7 mW, and the release itself are open. Laid end to end, the new flow's stages add up to about 5 hours on P11's and T15's stage times (P11's hand-off at 1 h 47 min; T15's clock tree 8 min, global route 15 min, route 52 min, ECO 27 min, hand-off 6 min, clock reports 3 min, sign-off 60 min on 12 threads, checks 10 min);
-- register skew after the detailed route was 65.1 ps at slow in T15 (goal 50 ps), and the route moved the tree 20 ps earlier as a whole;
-- the partition's route (79 minutes in P11) is set by pin access and the grid's via stacks in the dense logic, not by the SRAM channels; taking the clock tree's double-spacing rule off for the route cut a clip's route time by 44%, and it has not been tried on the whole partition;
+- the top of release 1.1 is not signed off: the clean build's third make (commit a04e608) was running its ECO stage, and after it the top's hand-off, `signoff run` and the project's checks, when this README was written. Its `signoff run --release` and the README's 1.1 figures follow it. Release 1.0 stands for the top until then;
+- the 6-hour goal for one unattended `make -j2 signoff` is not met: the build of 1.1 was stopped twice and went on from its stage stamps. Laid end to end its stages come to about 4 h 50 min (3 h 36 min to the top's hand-off, T15's 60 min of sign-off, T13's 10 min of checks);
+- register skew after the detailed route is above the 50 ps goal at slow (60.3 ps in T16, 65.1 in T15, 79.7 in T13, three runs), and `u_part3`'s clock pin ends 25.0 ps late at slow against 15 ps: the detailed route moves the tree's mean 19 ps earlier than its global routes, more than the 15 ps that the plan allows, and spreads the leaves;
+- the partition's route (68 minutes in P12) is set by pin access and the grid's via stacks in the dense logic, not by the SRAM channels; taking the clock tree's double-spacing rule off for the route cut a clip's route time by 44%, and it has not been tried on the whole partition;
 - the top's scan order could stitch each scan input to a flop on the same clock leaf, which would take about 300 hold buffers out; not done;
 - the power virus does not reach the burst-list SRAM of each partition, which the requirements' virus should access every cycle; its power is counted at the specified 2 mW all the same ([Power and static IR drop](runs/power_ir.rst));
-- review items K1 (partly), K3, K4, K7 and K10 of the 1.1 clock plan, R2, R7 to R12 of the clock review, C1, C3, C4 and C8 of the trim review, R2-2, R2-3, R2-4 and R2-8, E-1, E-2 and E-6, G2 to G4 and G6 of the grid review, W1 (no lock-up latch between partition chains), W4 (a capture protocol is written in the integration notes, not tried) and V5 are open; W5 and W6 are accepted with their reasons (doc/design_review.rst);
+- review items K1 (partly), K4, K7 and K10 of the 1.1 clock plan, R2, R7 to R12 of the clock review, C1, C3, C4 and C8 of the trim review, R2-2, R2-3, R2-4 and R2-8, E-1, E-2 and E-6, G2 to G4 and G6 of the grid review, W1 (no lock-up latch between partition chains), W4 (a capture protocol is written in the integration notes, not tried) and V5 are open; W5 and W6 are accepted with their reasons (doc/design_review.rst);
 - `duplicates` lists the top's clock stage and the partition's as sharing their repair sequence (flow/iris_rdu/cts.tcl and flow/common/cts.tcl), and the top's global-route stage as repeating the set-up lines of the partition's global-route and ECO stages (flow/iris_rdu/grt.tcl, flow/common/global_route.tcl and flow/common/eco.tcl);
 - the system rules of the interface (write ordering, controller reset only with `rst_n`) cannot be checked by the testbench, which has no write path and no second reset source.
 
@@ -79,7 +87,7 @@ The project needs the machine's sign-off command `signoff` (1.6 or later), which
 |---|---|
 | `make ci` | what CI runs (`.ci/run` installs the packages first): `signoff run --only lock,design,bench,mutants,coverage` on both levels, the partition flow through global placement with the floorplan and scan check and its failing case, the partition views, `signoff run --early` on the placed partition and on the top's synthesized netlist, and the four-state simulation with its failing case |
 | `make handoff-part`, `make handoff-top` | a level from synthesis to GDS and its hand-off views under build/LEVEL/handoff, each stage saved under build/LEVEL |
-| `make -j2 signoff` | both levels to hand-off, the partition's `signoff run` beside the top's stages, then the top's `signoff run` and the project's checks (scripts/signoff.sh), and the hand-off manifests and IR map; it takes hours, and each stage's wall time and peak memory go to build/stage_times.tsv |
+| `make -j2 signoff` | both levels to hand-off, the partition's `signoff run` beside the top's stages, then the top's `signoff run` and the project's checks (scripts/signoff.sh), and the hand-off manifests and IR map; it takes hours, and each stage's wall time and peak memory go to build/stage_times.tsv, which `scripts/stage_table.py build [make log]` tabulates with the critical path |
 | `make four-state scan-shift flat-timing check-slvt check-channels check-macro-power ir-map` | the project's own checks; each has a `-bad` target that must fail on its bad case |
 | `make grid-plan` | the grid plan of each level from its sign-off power and final placement, under build/grid |
 | `make model` | the Murphi models (about 8 minutes, outside CI) |
