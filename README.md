@@ -4,10 +4,10 @@ Iris-RDU is the read-deduplication and reorder unit of an HBM3 controller, in AS
 
 ![iris_rdu after its last ECO, run T13 (the clean build)](runs/iris_rdu_final.png)
 
-Release 1.0 of the block is runs P11 (partition) and T13 (top) of one clean `make -j2 signoff` from an empty build folder ([Clean build: runs P11 and T13](runs/clean_build.rst)), judged at commit 0a7c3bf; its flow is that commit's, so `git checkout 0a7c3bf` followed by `make signoff` rebuilds it. Release 1.1, which closes the top in one route and one ECO, is being built: the clean build of runs P12 and T16 started from an empty folder at commit 2f28bdc and goes on from its stage stamps at commit a04e608 ([Clean build of release 1.1: runs P12 and T16](runs/clean_build_1_1.rst), [Release 1.1](runs/release_1_1.rst)). Status at the commit that carries these figures:
+Release 1.0 of the block is runs P11 (partition) and T13 (top) of one clean `make -j2 signoff` from an empty build folder ([Clean build: runs P11 and T13](runs/clean_build.rst)), judged at commit 0a7c3bf; its flow is that commit's, so `git checkout 0a7c3bf` followed by `make signoff` rebuilds it. Release 1.1, which closes the top in one route and one ECO, is being built: the clean build of runs P12 and T16 started from an empty folder at commit 2f28bdc and goes on from its stage stamps at commit 72acf34 ([Clean build of release 1.1: runs P12 and T16](runs/clean_build_1_1.rst), [Release 1.1](runs/release_1_1.rst)). Status at the commit that carries these figures:
 
 - **Partition `rdu_part`: signed off and released (1.1, run P12).** `make signoff`'s run gave `SIGNOFF PASS rdu_part: 28 passed` in each of the build's makes that reached it, and `signoff run signoff/rdu_part.toml --release` on the build, at commit ab517aa, gave `SIGNOFF PASS rdu_part: 29 passed`, lock included ([runs/release_1_1_rdu_part.txt](runs/release_1_1_rdu_part.txt)). Its figures equal P11's (release 1.0, [runs/release_rdu_part.txt](runs/release_rdu_part.txt)); the commits after ab517aa change no input of its stages apart from the GDS merge script, which folds nothing in its DEF.
-- **Top `iris_rdu`: release 1.0 stands (T13); release 1.1 (T16) is not signed off.** T16's tree and global route came out as T15's, its route left no marker, and its ECO stage ended at setup +3.0 ps, hold +3.3 ps and no slew miss on its own extraction, with 2,349 hold buffers and 6,793.8 um2 of cell area. Its sign-off in make passed 17 checks, slack (39 items), electrical and the function checks among them, and failed `lvs` and `drc`: three GDS slivers where KLayout drew a router's short wire end 6 nm shorter than the database, and 31,000 DRC misses from wires that the ECO stage's own extraction had rewritten before it saved the database. Both causes are fixed at a04e608 (a GDS merged with the fix passed `signoff run --only lvs`), and the ECO stage and all after it were running again at that commit when these figures were written. T15's sign-off (`SIGNOFF FAIL`, setup -41.1 ps, hold -58.0 ps with the old ECO's clock edits) is the last whole sign-off of a 1.1 top.
+- **Top `iris_rdu`: release 1.0 stands (T13); release 1.1 (T16) is not signed off.** T16's tree and global route came out as T15's, its route left no marker, and its ECO stage ended at setup +3.0 ps, hold +3.3 ps and no slew miss on its own extraction, with 2,349 hold buffers and 6,793.8 um2 of cell area. Its sign-off in make passed 17 checks, slack (39 items), electrical and the function checks among them, and failed `lvs` and `drc`: three GDS slivers where KLayout drew a router's short wire end 6 nm shorter than the database, and 31,000 DRC misses from wires that the ECO stage's own extraction had rewritten before it saved the database. Both causes are fixed at a04e608 (a GDS merged with the fix passed `signoff run --only lvs`), and the ECO stage and all after it were running again, in the checkout of 72acf34, when these figures were written. T15's sign-off (`SIGNOFF FAIL`, setup -41.1 ps, hold -58.0 ps with the old ECO's clock edits) is the last whole sign-off of a 1.1 top.
 
 ## Targets and results
 
@@ -63,7 +63,7 @@ Done for release 1.1 since, with its records in [Clean build of release 1.1: run
 - the top's ECO stage saves its database before extracting, and the GDS merge folds router end stubs shorter than half a wire's width (`flow/common/def_stub_ends.py`), the two causes of T16's failed `lvs` and `drc`.
 
 Open, and the next work:
-- the top of release 1.1 is not signed off: the clean build's third make (commit a04e608) was running its ECO stage, and after it the top's hand-off, `signoff run` and the project's checks, when this README was written. Its `signoff run --release` and the README's 1.1 figures follow it. Release 1.0 stands for the top until then;
+- the top of release 1.1 is not signed off: the clean build's third make (started at a04e608, its checkout at 72acf34 before its GDS stages) was running its ECO stage, and after it the top's hand-off, `signoff run` and the project's checks, when this README was written. Its `signoff run --release` and the README's 1.1 figures follow it. Release 1.0 stands for the top until then;
 - the 6-hour goal for one unattended `make -j2 signoff` is not met: the build of 1.1 was stopped twice and went on from its stage stamps. Laid end to end its stages come to about 4 h 50 min (3 h 36 min to the top's hand-off, T15's 60 min of sign-off, T13's 10 min of checks);
 - register skew after the detailed route is above the 50 ps goal at slow (60.3 ps in T16, 65.1 in T15, 79.7 in T13, three runs), and `u_part3`'s clock pin ends 25.0 ps late at slow against 15 ps: the detailed route moves the tree's mean 19 ps earlier than its global routes, more than the 15 ps that the plan allows, and spreads the leaves;
 - the partition's route (68 minutes in P12) is set by pin access and the grid's via stacks in the dense logic, not by the SRAM channels; taking the clock tree's double-spacing rule off for the route cut a clip's route time by 44%, and it has not been tried on the whole partition;
