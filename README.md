@@ -7,7 +7,7 @@ Iris-RDU is the read-deduplication and reorder unit of an HBM3 controller, in AS
 Release 1.0 of the block is runs P11 (partition) and T13 (top) of one clean `make -j2 signoff` from an empty build folder ([Clean build: runs P11 and T13](runs/clean_build.rst)), judged at commit 0a7c3bf; its flow is that commit's, so `git checkout 0a7c3bf` followed by `make signoff` rebuilds it. Release 1.1, which closes the top in one route and one ECO, is being built: the clean build of runs P12 and T16 started from an empty folder at commit 2f28bdc and goes on from its stage stamps at commit 72acf34 ([Clean build of release 1.1: runs P12 and T16](runs/clean_build_1_1.rst), [Release 1.1](runs/release_1_1.rst)). Status at the commit that carries these figures:
 
 - **Partition `rdu_part`: signed off and released (1.1, run P12).** `make signoff`'s run gave `SIGNOFF PASS rdu_part: 28 passed` in each of the build's makes that reached it, and `signoff run signoff/rdu_part.toml --release` on the build, at commit ab517aa, gave `SIGNOFF PASS rdu_part: 29 passed`, lock included ([runs/release_1_1_rdu_part.txt](runs/release_1_1_rdu_part.txt)). Its figures equal P11's (release 1.0, [runs/release_rdu_part.txt](runs/release_rdu_part.txt)); the commits after ab517aa change no input of its stages apart from the GDS merge script, which folds nothing in its DEF.
-- **Top `iris_rdu`: release 1.0 stands (T13); release 1.1 (T16) is not signed off.** T16's tree and global route came out as T15's, its route left no marker, and its ECO stage ended at setup +3.0 ps, hold +3.3 ps and no slew miss on its own extraction, with 2,349 hold buffers and 6,793.8 um2 of cell area. Its sign-off in make passed 17 checks, slack (39 items), electrical and the function checks among them, and failed `lvs` and `drc`: three GDS slivers where KLayout drew a router's short wire end 6 nm shorter than the database, and 31,000 DRC misses from wires that the ECO stage's own extraction had rewritten before it saved the database. Both causes are fixed at a04e608 (a GDS merged with the fix passed `signoff run --only lvs`), and the ECO stage and all after it were running again, in the checkout of 72acf34, when these figures were written: its ECO stage ended as before (+3.0 ps, +3.3 ps, no slew miss) with the router's own wires in its DEF, and its GDS was merged; its `signoff run` had not yet ended. T15's sign-off (`SIGNOFF FAIL`, setup -41.1 ps, hold -58.0 ps with the old ECO's clock edits) is the last whole sign-off of a 1.1 top.
+- **Top `iris_rdu`: release 1.0 stands (T13); release 1.1 (T16) is not signed off.** T16's tree and global route came out as T15's, its route left no marker, and its ECO stage ended at setup +3.0 ps, hold +3.3 ps and no slew miss on its own extraction, with 2,349 hold buffers and 6,793.8 um2 of cell area. Its sign-off in make passed 17 checks, slack (39 items), electrical and the function checks among them, and failed `lvs` and `drc`: three GDS slivers where KLayout drew a router's short wire end 6 nm shorter than the database, and 31,000 DRC misses from wires that the ECO stage's own extraction had rewritten before it saved the database. Both causes are fixed at a04e608 (a GDS merged with the fix passed `signoff run --only lvs`), and the ECO stage and all after it were running again, in the checkout of 72acf34, when these figures were written: its ECO stage ended as before (+3.0 ps, +3.3 ps, no slew miss) with the router's own wires in its DEF, and its GDS was merged. Its `signoff run`, 18 minutes in, had passed 14 checks, `lvs` among them (7 of 7), and had not yet ended; the top's `--release` run ran beside it. T15's sign-off (`SIGNOFF FAIL`, setup -41.1 ps, hold -58.0 ps with the old ECO's clock edits) is the last whole sign-off of a 1.1 top.
 
 ## Targets and results
 
