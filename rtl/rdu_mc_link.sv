@@ -1,7 +1,9 @@
 // Memory-controller link: link-up levels, command and data credits, the
 // command register and the registered beat input. The link comes up on a
 // rising edge of mc_ctrl_up seen while mc_link_up is high; a fall while up is
-// a link error that stops commands, credits and beats until reset.
+// a link error that stops commands, credits and beats until reset. A burst
+// whose beat 0 is taken is taken whole: its beat 1, which the controller sends
+// in the next cycle, lands even when the fall is seen between the two.
 module rdu_mc_link
   import rdu_pkg::*;
 (
@@ -64,6 +66,7 @@ module rdu_mc_link
   logic [2:0] data_credit_backlog;
   logic data_credit_send;
   logic beat_valid;
+  logic beat0_landed;
   logic link_up;
 
   // levels
@@ -175,6 +178,16 @@ module rdu_mc_link
     land_data <= mc_rd_data;
   end
 
-  assign land_valid = beat_valid && link_up;
+  // Beat 1 lands after a landed beat 0 whatever the link state, so that no
+  // ring entry is returned with a beat-1 register that was not written.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat0_landed <= 1'b0;
+    end else begin
+      beat0_landed <= land_valid && !land_beat;
+    end
+  end
+
+  assign land_valid = beat_valid && (link_up || (land_beat && beat0_landed));
 
 endmodule
