@@ -189,7 +189,8 @@ controller. Every port is on ``clk``.
    * - ``req_valid``
      - in
      - 1
-     - request valid
+     - request valid. Once high, it stays high with the request unchanged
+       until the request is taken.
    * - ``req_ready``
      - out
      - 1
@@ -245,19 +246,23 @@ controller. Every port is on ``clk``.
    * - ``evt_arrival``
      - out
      - 1
-     - one-cycle pulse for each request taken
+     - one-cycle pulse for each request taken, high in the cycle after the
+       edge at which the request is taken
    * - ``evt_attach``
      - out
      - 1
-     - one-cycle pulse for each request attached to a burst
+     - one-cycle pulse for each request attached to a burst, high in the
+       cycle after the decision (A4)
    * - ``evt_issue``
      - out
      - 1
-     - one-cycle pulse for each command sent
+     - one-cycle pulse for each command sent, high in the cycle in which the
+       command is on ``mc_cmd_*``
    * - ``evt_link_error``
      - out
      - 1
-     - one-cycle pulse when ``mc_ctrl_up`` falls while the link is up
+     - one-cycle pulse for a link error, high two cycles after the fall of
+       ``mc_ctrl_up``
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8 each
@@ -349,8 +354,9 @@ partition.
 Every beat carries the ``arid`` of its request on ``rid``. The beats of a
 client leave in the order in which its requests were taken, whatever their
 IDs, and the beats of one request leave without another request's beats
-between them. A request's slot is free again after its last beat has been
-taken on R.
+between them. A request's slot is free again once the drain has issued its
+last beat. Up to three beats can wait in the R output queue, so while R is
+stalled up to 35 requests of a client can be outstanding.
 
 Controller link
 ---------------
@@ -370,14 +376,16 @@ signal. Two levels tell each side whether the other is there.
        first cycle after it. It comes from a flop.
    * - link up
      - The link comes up in the cycle after the partition sees a rising edge
-       of ``mc_ctrl_up`` while ``mc_link_up`` is high. After its own reset the
-       partition waits for such an edge even when ``mc_ctrl_up`` is already
-       high, so the controller must take it low and raise it again.
+       of ``mc_ctrl_up`` while ``mc_link_up`` is high.
    * - controller while ``mc_link_up`` is low
      - The controller discards every read that it took from this partition,
        including beats still coming back from DRAM, holds ``mc_ctrl_up`` low,
        and raises it only when ``mc_link_up`` is high and nothing from before
-       is left. So no old beat can reach the partition.
+       is left. So no old beat can reach the partition. A level that is still
+       high when the partition leaves reset is not a rising edge, and the link
+       waits for the next rise. A rise that the controller sent before it saw
+       ``mc_link_up`` fall must reach the partition while ``rst_n`` is
+       asserted.
    * - command credits
      - Once the link is up the controller announces its command queue depth,
        at most 16, by ``mc_cmd_credit`` pulses, and returns one pulse for each
@@ -389,7 +397,8 @@ signal. Two levels tell each side whether the other is there.
    * - data credits
      - Once the link is up the partition sends one ``mc_rd_credit`` pulse for
        every free landing burst (6 after reset), and then one for each
-       landing burst that it frees.
+       landing burst that it frees. The 6 are sent in consecutive cycles, the
+       first one three cycles after ``mc_ctrl_up`` rises.
    * - beats
      - The controller sends the two beats of a burst on consecutive cycles,
        beat 0 first, with the command's tag on both, and only while it holds a
@@ -398,23 +407,29 @@ signal. Two levels tell each side whether the other is there.
    * - counting
      - Credits count only while the link is up.
    * - link error
-     - A fall of ``mc_ctrl_up`` while the link is up is a link error. The
+     - A fall of ``mc_ctrl_up`` while the link is up is a link error, and the
+       cycle of the fall is the first in which ``mc_ctrl_up`` is low. The
        partition pulses ``evt_link_error`` (the top keeps a sticky bit in
-       STATUS), stops sending commands and credits, ignores further beats,
-       and stays so until ``rst_n``. Its outstanding reads are lost and
-       their records never free, so the partition's input fills and blocks
-       the request switch. Every client that has a read outstanding to that
+       STATUS), and stops sending commands and credits and taking beats
+       until ``rst_n``. Commands and data credits can still appear in the two
+       cycles after the fall, and none later. A beat that is on ``mc_rd_*``
+       in the cycle of the fall or earlier is taken, and a burst whose beat 0
+       is taken is taken whole, so its beat 1 in the next cycle is taken too.
+       Every later beat is ignored. The partition's outstanding reads are
+       lost and their records never free, so its input fills and blocks the
+       request switch. Every client that has a read outstanding to that
        partition then stops, and only ``rst_n`` recovers them.
 
 The system must therefore reset the controller only together with ``rst_n``.
 A controller reset alone is a link error (see *Design review*).
 
-For example, after ``rst_n`` ends with the controller already up, the
-partition raises ``mc_link_up``, the controller drops ``mc_ctrl_up`` for at
-least one cycle and raises it again, and in that cycle starts 16
-``mc_cmd_credit`` pulses. The link is up one cycle after the partition sees
-the rising edge, and the partition then sends six ``mc_rd_credit`` pulses. A
-miss can go out as soon as the partition holds a command credit.
+For example, when ``rst_n`` is asserted while the link is up, the partition
+drops ``mc_link_up``, and the controller drops ``mc_ctrl_up`` and discards its
+reads. After the reset the partition raises ``mc_link_up``. Once nothing from
+before is left, the controller raises ``mc_ctrl_up`` and in the same cycle
+starts 16 ``mc_cmd_credit`` pulses. The link comes up, the partition sends its
+six ``mc_rd_credit`` pulses, and a miss can go out as soon as the partition
+holds a command credit.
 
 Register port
 -------------
@@ -548,6 +563,11 @@ Stalls.
      - Nothing is sent. Bursts stay pending, and stay attachable, and
        arrivals go on until their tables fill. The arbiter resumes in its
        first pick cycle with a credit.
+   * - A miss reaches A4 two cycles after the arbiter picked the last pending
+       burst, so it takes the fast path.
+     - Its command is on ``mc_cmd_*`` one cycle before the picked one. So
+       commands, even those of one row, do not always leave in the order in
+       which they were queued.
    * - No data credit.
      - The controller holds its beats. The fan-out never waits on a client,
        because each reorder buffer has room for every beat of the client's

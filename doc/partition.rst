@@ -379,7 +379,8 @@ up. It keeps the current slot while that slot has a pending burst and fewer
 than ``DRAIN_CAP`` bursts have been taken from it in a row, and otherwise
 takes the candidate and restarts the run count at 1. ``DRAIN_CAP`` comes from
 ``cfg_drain_cap``, and a value of 0 behaves as 1. A pick decrements the slot's
-pending count and takes a command credit.
+pending count and takes a command credit. After reset there is no current
+slot, so the first pick takes the lowest pending slot.
 
 .. list-table:: Issue pipeline
    :header-rows: 1
@@ -414,7 +415,7 @@ be up. The command register is then loaded at the end of A4, and the burst is
 neither written to the list nor counted as pending. Fast-path commands appear
 in phase 0 cycles and picked commands in phase 1 cycles, so the two never
 compete for the command register, and at most one of them takes a credit in a
-cycle.
+cycle. A fast-path command changes neither the current slot nor the run count.
 
 Uncontended miss latency
 ------------------------
@@ -478,7 +479,9 @@ flop.
        every landing burst that the fan-out frees. Sent only while the link is
        up
    * - beats
-     - ignored unless the link is up
+     - taken from the input register while the link is up. Beat 1 is also
+       taken in the cycle after its beat 0 was taken, whatever the link
+       state, so a link error never splits a burst
 
 Note that the controller may pulse ``mc_cmd_credit`` in the cycle in which it
 raises ``mc_ctrl_up``, because the partition counts credits from the cycle it
@@ -537,9 +540,11 @@ beat goes straight into the main register.
    * - X + 4 or X + 5
      - record registered, pushed to the return queue
    * - X + 5 or X + 6
-     - beat 0 loaded into the main return register
+     - beat 0 loaded into the main return register (on ``ret_*`` from the
+       next cycle)
    * - X + 6 or X + 7
-     - beat 1 loaded, ring entry freed
+     - beat 1 loaded into the main return register (on ``ret_*`` from the
+       next cycle), ring entry freed
    * - X + 7 or X + 8
      - ``mc_rd_credit`` pulse
    * - X + 10 or X + 11

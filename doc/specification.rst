@@ -147,19 +147,19 @@ the rest.
 
 The target also bounds the controller's latency. At 3.8 beats per cycle each
 client frees a slot every 2 / 0.95 = 2.1 cycles, so its 32 reorder slots cover
-a slot lifetime, from ``arready`` to the last beat taken on R, of about
-32 x 2.1 = 67 cycles. The block itself takes about 22 of these cycles (to the
-command and from beat 0 to R, estimate), so the rate holds only up to about
-45 cycles from command to beat 0 at the controller. The testbench's
+a slot lifetime, from ``arready`` to the drain's issue of the last beat, of
+about 32 x 2.1 = 67 cycles. The block itself takes about 20 of these cycles (to
+the command and from beat 0 to the drain, estimate), so the rate holds only up
+to about 47 cycles from command to beat 0 at the controller. The testbench's
 controller model takes 20 cycles plus up to 8 of jitter, and sends beat 0 up
 to 3 cycles after a data credit.
 
 The request switch and the return crossbar have one queue head per input. When
 reads spread at random over the pseudo-channels, head-of-line blocking limits
-a 4x4 switch to about two thirds of its capacity, so we expect about 2.6 beats
-per cycle (estimate). The random run of the testbench measures this figure.
-Queues per destination would cost more area than the whole top, so we accept
-the loss.
+a 4x4 switch to about two thirds of its capacity. The random run of the
+testbench sends every read to a new row in a random pseudo-channel and bank,
+and measures 2.228 beats per cycle (*Verification*, Results). Queues per
+destination would cost more area than the whole top, so we accept the loss.
 
 Landing credits
 ---------------
@@ -627,20 +627,20 @@ the pins.
      - Minimum
      - Derivation
    * - ``rst_n``
-     - 32 ``clk`` cycles (35.5 ns)
-     - more than three ``reg_clk`` periods, so that the register port's
-       ``reg_clk`` side always sees the main domain's ready level fall. The
-       pipelines need only 5 cycles (an edge missed at the asynchronous pin,
-       2 synchronizer flops, the partition's register, one cycle at every
-       flop).
+     - 32 ``clk`` cycles (35.5 ns), and more than three ``reg_clk`` periods
+     - ``reg_clk`` runs at 100 MHz at most, so 32 cycles are more than three
+       of its periods, and the register port's ``reg_clk`` side always sees
+       the main domain's ready level fall. The pipelines need only 5 cycles
+       (an edge missed at the asynchronous pin, 2 synchronizer flops, the
+       partition's register, one cycle at every flop).
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - an edge missed at the pin, 2 synchronizer flops, one cycle at every
        flop
 
-Every pipeline clears in its one reset cycle. The controller link does not
-depend on the reset length, because after a reset the partition waits for a
-fresh rising edge of ``mc_ctrl_up`` (see *Interface*, Controller link).
+Every pipeline clears in its one reset cycle. The controller link adds no
+cycles to the minimum, but ``rst_n`` must also cover the controller's rule for
+a late rise of ``mc_ctrl_up`` (see *Interface*, Controller link).
 
 A reset of one domain alone does the following.
 

@@ -170,8 +170,8 @@ gate that ``rst_n`` does not open, so it keeps its value through the reset.
      - ``reg_clk``
      - The synchronized acknowledge falls. Only now may another read start.
 
-At the nominal clocks ``reg_ack`` rises at about the fifth ``reg_clk`` edge
-after ``reg_req`` rises, three cycles later than for ID. The value is the one
+At the nominal clocks ``reg_ack`` rises at the fifth ``reg_clk`` edge after
+``reg_req`` rises, three cycles later than for ID. The value is the one
 that the register held at step 2.
 
 CONTROL goes the other way by the same handshake. The ``reg_clk`` side loads
@@ -187,8 +187,10 @@ made while a transfer is in flight is sent by the next one.
 The ``clk`` side also drives a ready level, which is STATUS bit 8. It is low
 in reset and rises at the first edge after the reset at which the
 synchronized read request is low. While the synchronized ready level is low,
-an access to STATUS or a counter completes at once with ``reg_rdata`` = 0, and
-a read that is waiting is completed with 0 and its transfer is wound down.
+an access to STATUS or a counter completes at the second ``reg_clk`` edge
+after ``reg_req`` rises, as an access to ID does, with ``reg_rdata`` = 0. A
+read that is waiting when the level falls is completed with 0 and its transfer
+is wound down.
 
 The ready level makes each reset alone safe for the handshake:
 
@@ -208,7 +210,8 @@ Link status
 -----------
 
 ``u_event_counters`` registers the partitions' event pulses and counts each in
-its own 32-bit counter, which wraps. Link up of partition p follows the
+its own 32-bit counter, which wraps. A counter includes a pulse from the
+second cycle after that pulse. Link up of partition p follows the
 partition's own rule. It rises one cycle after a rising edge of
 ``mcP_ctrl_up`` seen while ``mcP_link_up`` is high, and falls when either
 level falls or a link error is reported. A level that is already high after
