@@ -2,8 +2,9 @@
 // entries (two gated 256-bit beat registers each). The walker follows each
 // landed burst's waiter chain, one record read per two cycles, and queues
 // {client, slot, last} for the return stage, which sends beat 0 and beat 1
-// of the burst to each record in turn. After the last record's beat 1 the
-// ring entry is released and a data credit goes back to the controller. The
+// of the burst to each record in turn, once the entry's beat 1 has landed.
+// After the last record's beat 1 the ring entry is released and a data credit
+// goes back to the controller. The
 // return link leaves through a main and a spare register, so ret_ready only
 // steers those two and the fan-out waits on the registered spare flag.
 module rdu_fanout
@@ -52,6 +53,7 @@ module rdu_fanout
   logic [LAND_INDEX_BITS-1:0] land_write_index;
   logic [LAND_INDEX_BITS-1:0] land_beat1_index;
   logic [LAND_BURSTS-1:0] landed;
+  logic [LAND_BURSTS-1:0] beat1_landed;
   logic [WAITER_INDEX_BITS-1:0] chain_head [LAND_BURSTS];
   logic [LAND_BEATS-1:0] beat_enable;
   logic [LAND_BEATS-1:0] beat_clock;
@@ -88,6 +90,7 @@ module rdu_fanout
   logic [LAND_BEATS-1:0] out_select;
   logic [LAND_BEATS-1:0] out_select_next;
   logic out_load;
+  logic out_whole;
   logic out_last;
   logic [RETURN_FIELD_BITS-1:0] out_fields;
   logic [DATA_BITS-1:0] out_data;
@@ -130,6 +133,22 @@ module rdu_fanout
     for (int e = 0; e < LAND_BURSTS; e++) begin
       beat_enable[2*e] = land_valid && !land_beat && (land_write_index == LAND_INDEX_BITS'(e));
       beat_enable[2*e+1] = land_valid && land_beat && (land_beat1_index == LAND_INDEX_BITS'(e));
+    end
+  end
+
+  // A burst cut by a link error before its beat 1 is never returned, because
+  // its beat-1 register still holds another line.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat1_landed <= '0;
+    end else begin
+      for (int e = 0; e < LAND_BURSTS; e++) begin
+        if (beat_enable[2*e]) begin
+          beat1_landed[e] <= 1'b0;
+        end else if (beat_enable[2*e+1]) begin
+          beat1_landed[e] <= 1'b1;
+        end
+      end
     end
   end
 
@@ -244,7 +263,8 @@ module rdu_fanout
   end
 
   // return stage
-  assign out_load = (queue_count != '0) && !spare_valid;
+  assign out_whole = beat1_landed[out_index];
+  assign out_load = (queue_count != '0) && !spare_valid && out_whole;
   assign out_last = queue_last[queue_read_pointer];
   assign queue_pop = out_load && out_beat;
   assign land_release = out_load && out_beat && out_last;

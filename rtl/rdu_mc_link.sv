@@ -178,8 +178,8 @@ module rdu_mc_link
     land_data <= mc_rd_data;
   end
 
-  // Beat 1 lands after a landed beat 0 whatever the link state, so that no
-  // ring entry is returned with a beat-1 register that was not written.
+  // Beat 1 lands after a landed beat 0 whatever the link state, so that a
+  // burst sent whole before a link error is returned whole.
   always_ff @(posedge clk) begin
     if (reset) begin
       beat0_landed <= 1'b0;
