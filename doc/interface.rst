@@ -376,7 +376,9 @@ signal. Two levels tell each side whether the other is there.
        first cycle after it. It comes from a flop.
    * - link up
      - The link comes up in the cycle after the partition sees a rising edge
-       of ``mc_ctrl_up`` while ``mc_link_up`` is high.
+       of ``mc_ctrl_up`` while ``mc_link_up`` is high and there has been no
+       link error since ``rst_n``. A link error leaves ``mc_link_up`` high, so
+       the controller cannot see it.
    * - controller while ``mc_link_up`` is low
      - The controller discards every read that it took from this partition,
        including beats still coming back from DRAM, holds ``mc_ctrl_up`` low,
@@ -405,7 +407,8 @@ signal. Two levels tell each side whether the other is there.
        data credit. It sends beat 0 at most 3 cycles after a credit pulse when
        it has data waiting.
    * - counting
-     - Credits count only while the link is up.
+     - Credits count only while the link is up. A command credit counts from
+       the cycle in which ``mc_ctrl_up`` rises to the cycle of its fall.
    * - link error
      - A fall of ``mc_ctrl_up`` while the link is up is a link error, and the
        cycle of the fall is the first in which ``mc_ctrl_up`` is low. The
@@ -415,7 +418,9 @@ signal. Two levels tell each side whether the other is there.
        cycles after the fall, and none later. A beat that is on ``mc_rd_*``
        in the cycle of the fall or earlier is taken, and a burst whose beat 0
        is taken is taken whole, so its beat 1 in the next cycle is taken too.
-       Every later beat is ignored. The partition's outstanding reads are
+       Every later beat is ignored. A burst whose beat 1 does not follow its
+       beat 0 (a controller reset in between) is never returned. The
+       partition's outstanding reads are
        lost and their records never free, so its input fills and blocks the
        request switch. Every client that has a read outstanding to that
        partition then stops, and only ``rst_n`` recovers them.

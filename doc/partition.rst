@@ -515,7 +515,11 @@ can be in flight always find room.
 
 The return stage sends beat 0 and then beat 1 of the queue's head record from
 the landing buffer to the return link, one beat per cycle while the spare
-return register is empty, and pops the record after beat 1. The beat is
+return register is empty, and pops the record after beat 1. It starts on a
+ring entry only once the entry's beat 1 has landed, which in normal operation
+is at least three cycles earlier (X + 2 in the table below). A burst cut by a link error after its beat 0 is
+therefore never returned, and its reads are lost with the partition's other
+outstanding reads. The beat is
 copied into the main or the spare return register at that edge, so after beat
 1 of the last record of a burst the ring entry is free and one data credit goes
 back to the controller in the next cycle.

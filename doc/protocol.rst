@@ -61,8 +61,10 @@ A message that the receiver's state does not expect is an error: beat 0 for a
 burst that is not in flight, beat 0 without a free landing burst, beat 1 not
 right after its beat 0, a beat of another line, a command without a command
 credit, a credit above its bound, and a level message without a change of
-level. Beats that arrive while the link is not up are dropped, as the
-partition does. The model checks:
+level. Beats that arrive while the link is not up are dropped. The model
+drops a beat 1 whose beat 0 came before a link error as well, where the
+partition takes the burst whole (*Interface*, Controller link). The model was
+not run again with the partition's rule. The model checks:
 
 * every read gets both beats exactly once and only data of its own line;
 * each client's beats leave in request order;
