@@ -249,7 +249,15 @@ even ones, so together they reset in every cycle of each transfer.
        must take no R beat afterwards, and every other client must finish.
        ID, CONTROL, STATUS and ``ARRIVALS_0`` and ``ARRIVALS_3`` must still
        read correctly. Then ``rst_n`` clears STATUS and traffic runs again.
-     - S2
+       Last, after a new start, each controller in turn lowers
+       ``mc_ctrl_up`` in the cycle of beat 0 of a burst with two waiters
+       and still sends beat 1 in the next cycle, which the link checker
+       skips. This timing must be seen at ``mcN_rd_*``, and STATUS must show
+       the link error. After 6, 9 and 11 earlier bursts of other lines in
+       partitions 1 to 3 the burst takes a landing ring entry that held
+       another line's beat 1. Each read of the burst must be lost or get
+       both beats of its own line. ``+test=linkbeat`` runs this part alone.
+     - S2, link error between the beats of a burst
    * - ``+test=records +seed=12``
      - Controller queues of depth 1. Eight held rounds on partition 0, in
        which every client fills its 32 reorder slots. The first reads 128

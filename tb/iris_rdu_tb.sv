@@ -23,6 +23,10 @@ module iris_rdu_tb;
   // Requests per row in the DRAIN_CAP probe
   localparam int PROBE_LENGTH = 5;
 
+  // Bursts landed in each partition since rst_n ahead of the one cut by the link drop, which pick
+  // that burst's landing ring entry. With none, the entry holds whatever it held before rst_n.
+  localparam int unsigned DROP_EARLIER_BURSTS [CHANNELS] = '{0, 6, 9, 11};
+
   // Run selection
   string test_name = "workload";
   int unsigned seed_value = 1;
@@ -233,11 +237,13 @@ module iris_rdu_tb;
   logic [3:0]  mc_issue_interval [CHANNELS];
   logic        mc_pause [CHANNELS];
   logic [2:0]  mc_announce_gap [CHANNELS];
+  logic        mc_drop_at_beat0 [CHANNELS];
   logic        mc_reset [CHANNELS];
   int unsigned mc_queued [CHANNELS];
   int unsigned mc_in_dram [CHANNELS];
   int unsigned mc_old_reads_dropped [CHANNELS];
   logic        mc_idle [CHANNELS];
+  logic        mc_beat_after_drop [CHANNELS];
   int unsigned link_command_credits [CHANNELS];
   int unsigned link_data_credits [CHANNELS];
   int unsigned link_data_credit_pulses [CHANNELS];
@@ -257,6 +263,7 @@ module iris_rdu_tb;
       .issue_interval(mc_issue_interval[channel]),
       .pause(mc_pause[channel]),
       .announce_gap(mc_announce_gap[channel]),
+      .drop_at_beat0(mc_drop_at_beat0[channel]),
       .cmd_valid(mc_cmd_valid[channel]),
       .cmd_bank(mc_cmd_bank[channel]),
       .cmd_row(mc_cmd_row[channel]),
@@ -273,12 +280,16 @@ module iris_rdu_tb;
       .queued(mc_queued[channel]),
       .in_dram(mc_in_dram[channel]),
       .old_reads_dropped(mc_old_reads_dropped[channel]),
-      .idle(mc_idle[channel])
+      .idle(mc_idle[channel]),
+      .beat_after_drop(mc_beat_after_drop[channel])
     );
 
+    // The checker is off for the beat 1 that the model sends after dropping mc_ctrl_up with beat 0,
+    // because it takes any beat two cycles after the fall as a controller fault. The linkbeat test
+    // checks that beat itself.
     rdu_mc_link_checker #(.CHANNEL(channel)) u_link_checker (
       .clk(clk),
-      .enable(checks_on),
+      .enable(checks_on && !mc_beat_after_drop[channel]),
       .cmd_valid(mc_cmd_valid[channel]),
       .cmd_bank(mc_cmd_bank[channel]),
       .cmd_column(mc_cmd_column[channel]),
@@ -586,6 +597,31 @@ module iris_rdu_tb;
         fail($sformatf("credit timing: mc%0d no data credit within 8 cycles of beat 0", channel));
         credit_due[channel] = 1'b0;
       end
+    end
+  end
+
+  // Link drops: beat 0 in the cycle of the fall, beat 1 of its tag in the next
+  logic            ctrl_up_before_drop [CHANNELS] = '{default: 1'b0};
+  logic            drop_beat1_due [CHANNELS] = '{default: 1'b0};
+  longint unsigned drop_fall_cycle [CHANNELS];
+  logic            drop_beat0 [CHANNELS];
+  logic            drop_beat1 [CHANNELS];
+  logic [18:0]     drop_tag [CHANNELS];
+
+  always @(posedge clk) begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (drop_beat1_due[channel])
+        drop_beat1[channel] = mc_rd_valid[channel] && mc_rd_beat[channel] &&
+                              mc_rd_tag[channel] == drop_tag[channel];
+      drop_beat1_due[channel] = 1'b0;
+      if (mc_link_up[channel] && ctrl_up_before_drop[channel] && !mc_ctrl_up[channel]) begin
+        drop_fall_cycle[channel] = cycle;
+        drop_beat0[channel] = mc_rd_valid[channel] && !mc_rd_beat[channel];
+        drop_beat1[channel] = 1'b0;
+        drop_tag[channel] = mc_rd_tag[channel];
+        drop_beat1_due[channel] = 1'b1;
+      end
+      ctrl_up_before_drop[channel] = mc_ctrl_up[channel];
     end
   end
 
@@ -2230,6 +2266,144 @@ module iris_rdu_tb;
     check_counters("link error");
   endtask
 
+  // Line of the burst of a logged beat 0, from the last command with its tag before it
+  function automatic logic [25:0] burst_line(int unsigned channel, int landing);
+    logic [25:0] line;
+    line = '0;
+    foreach (command_log[channel][index])
+      if (command_log[channel][index].tag == landing_log[channel][landing].tag &&
+          command_log[channel][index].cycle < landing_log[channel][landing].cycle)
+        line = command_log[channel][index].line;
+    return line;
+  endfunction
+
+  // Link error between the beats of a burst with two waiters. Each read of the burst may be lost or
+  // served whole, and the reference models check every beat that arrives. Earlier bursts of other
+  // lines have left their beat 1 in the ring entry, so a beat 1 that did not land shows up as
+  // another line's data.
+  task automatic drop_with_beat0(int unsigned channel, output bit reused);
+    int unsigned clients [2];
+    int unsigned taken [2];
+    int unsigned beats_before [2];
+    request_t victim;
+    longint unsigned armed_cycle;
+    int unsigned waited;
+    int landing;
+    int unsigned entry;
+    logic [25:0] line;
+    logic [25:0] previous;
+    logic [255:0] stale;
+    string outcome;
+    reused = 1'b0;
+    clients[0] = channel;
+    clients[1] = (channel + 1) % CLIENTS;
+    command_log_clear();
+    capture = 1'b1;
+
+    // Earlier bursts since rst_n, each of its own line
+    for (int index = 0; index < int'(DROP_EARLIER_BURSTS[channel]); index++)
+      push_request(index % CLIENTS, read_request(channel, index % 16, fresh_row(), draw(32)));
+    drain();
+    wait_cycles(20);
+
+    // The burst under test, and two reads behind it that are lost with the link
+    hang_allowed = 1'b1;
+    for (int index = 0; index < 2; index++) beats_before[index] = beats_checked[clients[index]];
+    @(negedge clk);
+    armed_cycle = cycle;
+    mc_drop_at_beat0[channel] = 1'b1;
+    victim = read_request(channel, 5, fresh_row(), 9);
+    push_request(clients[0], victim);
+    victim.id = 6'(draw(64));
+    push_request(clients[1], victim);
+    wait_cycles(4);
+    @(negedge clk);
+    push_request(clients[0], read_request(channel, 6, fresh_row(), 9));
+    push_request((channel + 2) % CLIENTS, read_request(channel, 7, fresh_row(), 2));
+    waited = 0;
+    while (drop_fall_cycle[channel] <= armed_cycle && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(200);
+
+    // Cut burst and its ring entry
+    if (drop_fall_cycle[channel] <= armed_cycle) begin
+      fail($sformatf("linkbeat: mc%0d_ctrl_up did not fall", channel));
+    end else if (!drop_beat0[channel]) begin
+      fail($sformatf("linkbeat: no beat 0 on mc%0d_rd_* in the cycle of the fall (%0d)", channel,
+                     drop_fall_cycle[channel]));
+    end else if (!drop_beat1[channel]) begin
+      fail($sformatf("linkbeat: no beat 1 of tag 0x%05h on mc%0d_rd_* in the cycle after the fall",
+                     drop_tag[channel], channel));
+    end else begin
+      landing = -1;
+      foreach (landing_log[channel][index])
+        if (landing_log[channel][index].cycle == drop_fall_cycle[channel]) landing = index;
+      line = burst_line(channel, landing);
+      entry = landing % LANDING_CREDITS;
+      if (line != victim.address[31:6])
+        fail($sformatf("linkbeat: the burst cut on mc%0d is for line 0x%07h, not 0x%07h", channel, line,
+                       victim.address[31:6]));
+      if (landing != int'(DROP_EARLIER_BURSTS[channel]))
+        fail($sformatf("linkbeat: %0d bursts on mc%0d before the cut one, expected %0d", landing, channel,
+                       DROP_EARLIER_BURSTS[channel]));
+      if (landing >= LANDING_CREDITS) begin
+        previous = burst_line(channel, landing - LANDING_CREDITS);
+        stale = line_data(seed, previous, 1'b1);
+        if (previous == line) fail($sformatf("linkbeat: landing entry %0d held the same line before", entry));
+        reused = 1'b1;
+        $display("linkbeat: mc%0d_ctrl_up fell with beat 0 of line 0x%07h at cycle %0d, beat 1 in the next",
+                 channel, line, drop_fall_cycle[channel]);
+        $display("linkbeat: landing entry %0d last held line 0x%07h, beat 1 data %h...", entry, previous,
+                 stale[255:224]);
+      end else begin
+        $display("linkbeat: mc%0d_ctrl_up fell with beat 0 of line 0x%07h at cycle %0d, beat 1 in the next",
+                 channel, line, drop_fall_cycle[channel]);
+        $display("linkbeat: landing entry %0d not used since rst_n", entry);
+      end
+    end
+    expect_register(ADDRESS_STATUS, 32'(8'h0f & ~(8'd1 << channel)) | (32'h10 << channel), 32'h0000_00ff,
+                    $sformatf("link error with beat 0 on partition %0d", channel));
+
+    // Reads of the cut burst
+    outcome = "";
+    for (int index = 0; index < 2; index++) begin
+      taken[index] = beats_checked[clients[index]] - beats_before[index];
+      if (taken[index] != 0 && taken[index] != 2)
+        fail($sformatf("linkbeat: client %0d took %0d beats of its read of line 0x%07h", clients[index],
+                       taken[index], victim.address[31:6]));
+      outcome = {outcome, $sformatf(" client %0d %s", clients[index], (taken[index] == 0) ? "lost" : "served")};
+    end
+    $display("linkbeat: reads of the cut burst:%s", outcome);
+
+    @(negedge clk);
+    mc_drop_at_beat0[channel] = 1'b0;
+    reset_phase();
+    main_reset(MAIN_RESET_CYCLES);
+    hang_allowed = 1'b0;
+    capture = 1'b0;
+    wait_links_up();
+  endtask
+
+  task automatic test_linkbeat();
+    bit reused;
+    int unsigned reused_entries;
+    set_controllers(16, 30, 0, 2);
+    start_up();
+    reused_entries = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      drop_with_beat0(channel, reused);
+      if (reused) reused_entries++;
+    end
+    if (reused_entries == 0) fail("linkbeat: no cut burst took a landing entry used before");
+
+    // Each partition again after rst_n
+    for (int channel = 0; channel < CHANNELS; channel++)
+      push_request(channel, read_request(channel, 5, fresh_row(), 9));
+    check_counters("linkbeat");
+  endtask
+
   // Run
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2251,6 +2425,7 @@ module iris_rdu_tb;
       mc_issue_interval[channel] = 4'd2;
       mc_pause[channel] = 1'b0;
       mc_announce_gap[channel] = 3'd0;
+      mc_drop_at_beat0[channel] = 1'b0;
       mc_reset[channel] = 1'b1;
       good_accepted[channel] = 0;
       command_count[channel] = 0;
@@ -2273,7 +2448,11 @@ module iris_rdu_tb;
       "backpressure": test_backpressure();
       "registers": test_registers();
       "resets": test_resets();
-      "linkerr": test_linkerr();
+      "linkerr": begin
+        test_linkerr();
+        test_linkbeat();
+      end
+      "linkbeat": test_linkbeat();
       "records": test_records();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

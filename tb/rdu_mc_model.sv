@@ -17,6 +17,7 @@ module rdu_mc_model
   input  logic [3:0]   issue_interval,
   input  logic         pause,
   input  logic [2:0]   announce_gap,
+  input  logic         drop_at_beat0,
 
   // Link
   input  logic         cmd_valid,
@@ -37,7 +38,8 @@ module rdu_mc_model
   output int unsigned  queued,
   output int unsigned  in_dram,
   output int unsigned  old_reads_dropped,
-  output logic         idle
+  output logic         idle,
+  output logic         beat_after_drop
 );
 
   typedef struct {
@@ -67,6 +69,7 @@ module rdu_mc_model
     rd_data = '0;
     ctrl_up = 1'b0;
     old_reads_dropped = 0;
+    beat_after_drop = 1'b0;
   end
 
   function automatic int unsigned draw(int unsigned range);
@@ -102,6 +105,16 @@ module rdu_mc_model
       dram.delete();
       random_state = seed ^ (64'(CHANNEL + 1) * 64'h9e37_79b9_7f4a_7c15);
     end else if (!up) begin
+      // Beat 1 of the burst whose beat 0 went out with the drop
+      if (sending) begin
+        send_beat(1'b1);
+        sending = 1'b0;
+        beat_after_drop <= 1'b1;
+      end else begin
+        rd_valid <= 1'b0;
+        beat_after_drop <= 1'b0;
+      end
+
       // Old reads leave DRAM and are dropped
       for (int index = dram.size() - 1; index >= 0; index--) begin
         if (dram[index].ready <= cycle) begin
@@ -111,7 +124,7 @@ module rdu_mc_model
       end
 
       // The queue depth may be announced from the cycle in which mc_ctrl_up rises
-      if (link_up && dram.size() == 0) begin
+      if (link_up && dram.size() == 0 && !drop_at_beat0) begin
         up = 1'b1;
         ctrl_up <= 1'b1;
         up_cycles = 0;
@@ -178,6 +191,9 @@ module rdu_mc_model
           void'(data_credits.pop_front());
           current = dram[chosen];
           dram.delete(chosen);
+
+          // Asked to drop: mc_ctrl_up falls with this beat 0, and beat 1 still follows
+          if (drop_at_beat0) go_down();
           send_beat(1'b0);
           sending = 1'b1;
         end else begin
