@@ -74,6 +74,14 @@ rules exactly:
   is waiting and the return bus is free, and beat 1 in the next cycle.
 * The model can hold its queue (``pause``), which lets a run build a backlog
   inside the partition.
+* For the ``linkbeat`` part of the ``linkerr`` run only, the model lowers
+  ``mc_ctrl_up`` at a chosen place around the beats of its next burst: in the
+  cycle of beat 0 with beat 1 still sent in the next cycle, in the cycle of
+  beat 0 with beat 1 never sent (as a controller reset between the two beats
+  would do), one cycle before beat 0 with both beats sent after the fall, or
+  in the cycle of beat 1. It then drops its queue and data credits as when
+  ``mc_link_up`` falls, and holds ``mc_ctrl_up`` low until the next
+  ``rst_n``.
 
 Checks at the ports
 ~~~~~~~~~~~~~~~~~~~
@@ -94,6 +102,11 @@ are both high and reports:
 * a beat whose tag belongs to no command sent since the link last came up;
 * a command or data credit while ``mc_link_up`` is low, or more than 3 cycles
   after a link error (a fall of ``mc_ctrl_up`` while ``mc_link_up`` is high).
+
+The link checker takes every beat after the cycle of a fall as a controller
+fault, so it is turned off in each cycle in which the model sends a beat after
+its own drop of ``mc_ctrl_up`` (beat 1 after a fall with beat 0, both beats
+after a fall before beat 0). The ``linkbeat`` test checks those beats itself.
 
 No port may take a transfer while the logic behind it is in reset, and the
 testbench holds this at the pins. In every ``clk`` cycle that begins with an
@@ -249,15 +262,23 @@ even ones, so together they reset in every cycle of each transfer.
        must take no R beat afterwards, and every other client must finish.
        ID, CONTROL, STATUS and ``ARRIVALS_0`` and ``ARRIVALS_3`` must still
        read correctly. Then ``rst_n`` clears STATUS and traffic runs again.
-       Last, after a new start, each controller in turn lowers
-       ``mc_ctrl_up`` in the cycle of beat 0 of a burst with two waiters
-       and still sends beat 1 in the next cycle, which the link checker
-       skips. This timing must be seen at ``mcN_rd_*``, and STATUS must show
-       the link error. After 6, 9 and 11 earlier bursts of other lines in
-       partitions 1 to 3 the burst takes a landing ring entry that held
-       another line's beat 1. Each read of the burst must be lost or get
-       both beats of its own line. ``+test=linkbeat`` runs this part alone.
-     - S2, link error between the beats of a burst
+       Last, after a new start, each controller in turn lowers ``mc_ctrl_up``
+       around the beats of a burst with two waiters on two clients, in four
+       rounds. With the fall in the cycle of beat 0 and beat 1 in the next
+       cycle, both reads must get both beats of their line, because a burst
+       whose beat 0 is taken is taken whole. With the fall in the cycle of
+       beat 0 and no beat 1, no client may take any beat of the burst, and
+       beat 0 at a client, alone or with a stale beat 1, fails the run. With
+       the fall one cycle before beat 0 both beats must be ignored and the
+       reads lost, and with the fall in the cycle of beat 1 both reads must be
+       served. In each trial the beats must be seen at ``mcN_rd_*`` in exactly
+       those cycles, STATUS must show the link error, and after ``rst_n`` the
+       partition must work again. Earlier bursts of other lines (6, 9 and 11
+       in partitions 1 to 3 in the first round, 7, 8, 10 and 12 in the second,
+       and 6 to 9 in the fourth) make the burst take a landing ring entry that
+       last held another line's beat 1. ``+test=linkbeat`` runs this part
+       alone.
+     - S2, link error at and between the beats of a burst
    * - ``+test=records +seed=12``
      - Controller queues of depth 1. Eight held rounds on partition 0, in
        which every client fills its 32 reorder slots. The first reads 128
@@ -347,11 +368,14 @@ from the ports as follows.
        one offset must give the picked command and the fast-path command in
        consecutive cycles.
 
-After a link error the partition sends no more commands and takes no more
-beats, so the reads that it still holds are never answered. Every client
-with such a read stops at it until ``rst_n``, because its beats leave in
-request order, while every other client and the register port keep working.
-The ``linkerr`` run checks both sides.
+After a link error the partition stops sending commands. It takes the beats
+on ``mc_rd_*`` up to the cycle of the fall, and beat 1 of a burst whose
+beat 0 it took, and ignores every later beat. A burst cut before its beat 1
+is never returned. The reads that the partition still holds are never
+answered, and every client with such a read stops at it until ``rst_n``,
+because its beats leave in request order. Every other client and the
+register port keep working. The ``linkerr`` run checks both sides, and its
+``linkbeat`` part checks which beats are taken.
 
 An access in the first cycle after ``rst_n`` ends comes from the clients,
 which keep ``arvalid`` high through every reset in traffic. After every run

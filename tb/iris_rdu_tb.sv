@@ -23,9 +23,25 @@ module iris_rdu_tb;
   // Requests per row in the DRAIN_CAP probe
   localparam int PROBE_LENGTH = 5;
 
-  // Bursts landed in each partition since rst_n ahead of the one cut by the link drop, which pick
-  // that burst's landing ring entry. With none, the entry holds whatever it held before rst_n.
-  localparam int unsigned DROP_EARLIER_BURSTS [CHANNELS] = '{0, 6, 9, 11};
+  // Link drops of the linkbeat test, placed against the beats of one burst
+  typedef enum int {
+    DROP_WITH_BEAT0,
+    DROP_CUT,
+    DROP_BEFORE_BEAT0,
+    DROP_WITH_BEAT1
+  } drop_t;
+
+  localparam int DROP_TIMINGS = 4;
+
+  // Bursts landed in each partition since rst_n ahead of the one at the link drop, by drop timing,
+  // which pick that burst's landing ring entry. With none, the entry holds whatever it held before
+  // rst_n.
+  localparam int unsigned DROP_EARLIER_BURSTS [DROP_TIMINGS][CHANNELS] = '{
+    '{0, 6, 9, 11},
+    '{7, 8, 10, 12},
+    '{1, 2, 3, 4},
+    '{6, 7, 8, 9}
+  };
 
   // Run selection
   string test_name = "workload";
@@ -238,6 +254,9 @@ module iris_rdu_tb;
   logic        mc_pause [CHANNELS];
   logic [2:0]  mc_announce_gap [CHANNELS];
   logic        mc_drop_at_beat0 [CHANNELS];
+  logic        mc_cut_at_beat0 [CHANNELS];
+  logic        mc_drop_before_beat0 [CHANNELS];
+  logic        mc_drop_at_beat1 [CHANNELS];
   logic        mc_reset [CHANNELS];
   int unsigned mc_queued [CHANNELS];
   int unsigned mc_in_dram [CHANNELS];
@@ -264,6 +283,9 @@ module iris_rdu_tb;
       .pause(mc_pause[channel]),
       .announce_gap(mc_announce_gap[channel]),
       .drop_at_beat0(mc_drop_at_beat0[channel]),
+      .cut_at_beat0(mc_cut_at_beat0[channel]),
+      .drop_before_beat0(mc_drop_before_beat0[channel]),
+      .drop_at_beat1(mc_drop_at_beat1[channel]),
       .cmd_valid(mc_cmd_valid[channel]),
       .cmd_bank(mc_cmd_bank[channel]),
       .cmd_row(mc_cmd_row[channel]),
@@ -284,9 +306,9 @@ module iris_rdu_tb;
       .beat_after_drop(mc_beat_after_drop[channel])
     );
 
-    // The checker is off for the beat 1 that the model sends after dropping mc_ctrl_up with beat 0,
-    // because it takes any beat two cycles after the fall as a controller fault. The linkbeat test
-    // checks that beat itself.
+    // The checker is off in each cycle in which the model sends a beat after it has dropped
+    // mc_ctrl_up, because it takes any beat after the cycle of the fall as a controller fault. The
+    // linkbeat test checks those beats itself.
     rdu_mc_link_checker #(.CHANNEL(channel)) u_link_checker (
       .clk(clk),
       .enable(checks_on && !mc_beat_after_drop[channel]),
@@ -600,28 +622,31 @@ module iris_rdu_tb;
     end
   end
 
-  // Link drops: beat 0 in the cycle of the fall, beat 1 of its tag in the next
+  // Link drops: the cycle of each fall of mc_ctrl_up while mc_link_up is high, and the beats on
+  // mc_rd_* during a drop trial
+  typedef struct {
+    longint unsigned cycle;
+    logic beat;
+    logic [18:0] tag;
+  } beat_event_t;
+
   logic            ctrl_up_before_drop [CHANNELS] = '{default: 1'b0};
-  logic            drop_beat1_due [CHANNELS] = '{default: 1'b0};
+  logic            drop_watch = 1'b0;
   longint unsigned drop_fall_cycle [CHANNELS];
-  logic            drop_beat0 [CHANNELS];
-  logic            drop_beat1 [CHANNELS];
-  logic [18:0]     drop_tag [CHANNELS];
+  beat_event_t     drop_beat_log [CHANNELS][$];
 
   always @(posedge clk) begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      if (drop_beat1_due[channel])
-        drop_beat1[channel] = mc_rd_valid[channel] && mc_rd_beat[channel] &&
-                              mc_rd_tag[channel] == drop_tag[channel];
-      drop_beat1_due[channel] = 1'b0;
-      if (mc_link_up[channel] && ctrl_up_before_drop[channel] && !mc_ctrl_up[channel]) begin
+      if (mc_link_up[channel] && ctrl_up_before_drop[channel] && !mc_ctrl_up[channel])
         drop_fall_cycle[channel] = cycle;
-        drop_beat0[channel] = mc_rd_valid[channel] && !mc_rd_beat[channel];
-        drop_beat1[channel] = 1'b0;
-        drop_tag[channel] = mc_rd_tag[channel];
-        drop_beat1_due[channel] = 1'b1;
-      end
       ctrl_up_before_drop[channel] = mc_ctrl_up[channel];
+      if (drop_watch && mc_rd_valid[channel]) begin
+        beat_event_t beat_event;
+        beat_event.cycle = cycle;
+        beat_event.beat = mc_rd_beat[channel];
+        beat_event.tag = mc_rd_tag[channel];
+        drop_beat_log[channel].push_back(beat_event);
+      end
     end
   end
 
@@ -2277,11 +2302,41 @@ module iris_rdu_tb;
     return line;
   endfunction
 
-  // Link error between the beats of a burst with two waiters. Each read of the burst may be lost or
-  // served whole, and the reference models check every beat that arrives. Earlier bursts of other
-  // lines have left their beat 1 in the ring entry, so a beat 1 that did not land shows up as
-  // another line's data.
-  task automatic drop_with_beat0(int unsigned channel, output bit reused);
+  function automatic void arm_drop(int unsigned channel, drop_t timing, logic armed);
+    mc_drop_at_beat0[channel] = armed && timing == DROP_WITH_BEAT0;
+    mc_cut_at_beat0[channel] = armed && timing == DROP_CUT;
+    mc_drop_before_beat0[channel] = armed && timing == DROP_BEFORE_BEAT0;
+    mc_drop_at_beat1[channel] = armed && timing == DROP_WITH_BEAT1;
+  endfunction
+
+  // Beats on mc_rd_* from two cycles before to three after the last fall (cycle F), for example
+  // "beat 0 at F, beat 1 at F+1". A beat with another tag than the first is marked.
+  function automatic string beats_around_fall(int unsigned channel);
+    string text;
+    longint offset;
+    logic [18:0] tag;
+    text = "";
+    foreach (drop_beat_log[channel][index]) begin
+      offset = longint'(drop_beat_log[channel][index].cycle) - longint'(drop_fall_cycle[channel]);
+      if (offset >= -2 && offset <= 3) begin
+        if (text == "") tag = drop_beat_log[channel][index].tag;
+        else text = {text, ", "};
+        text = {text, $sformatf("beat %0d at F", drop_beat_log[channel][index].beat)};
+        if (offset < 0) text = {text, $sformatf("%0d", offset)};
+        if (offset > 0) text = {text, $sformatf("+%0d", offset)};
+        if (drop_beat_log[channel][index].tag != tag)
+          text = {text, $sformatf(" with tag 0x%05h", drop_beat_log[channel][index].tag)};
+      end
+    end
+    return (text == "") ? "no beat" : text;
+  endfunction
+
+  // Link error at one of four places around the beats of a burst with two waiters. The partition
+  // takes a burst whole once it has taken beat 0, so the reads of the burst must be served when the
+  // fall comes with either beat, and lost when it comes before beat 0 or beat 1 never comes. The
+  // reference models check every beat that arrives. Earlier bursts of other lines have left their
+  // beat 1 in the ring entry, so a beat 1 that did not land shows up as another line's data.
+  task automatic drop_trial(int unsigned channel, drop_t timing, output bit reused);
     int unsigned clients [2];
     int unsigned taken [2];
     int unsigned beats_before [2];
@@ -2294,14 +2349,46 @@ module iris_rdu_tb;
     logic [25:0] previous;
     logic [255:0] stale;
     string outcome;
+    string label;
+    string expected_beats;
+    string beats;
+    int beat0_offset;
+    int unsigned read_beats;
+    case (timing)
+      DROP_WITH_BEAT0: begin
+        label = "fall with beat 0";
+        expected_beats = "beat 0 at F, beat 1 at F+1";
+        beat0_offset = 0;
+        read_beats = 2;
+      end
+      DROP_CUT: begin
+        label = "fall with beat 0, no beat 1";
+        expected_beats = "beat 0 at F";
+        beat0_offset = 0;
+        read_beats = 0;
+      end
+      DROP_BEFORE_BEAT0: begin
+        label = "fall before beat 0";
+        expected_beats = "beat 0 at F+1, beat 1 at F+2";
+        beat0_offset = 1;
+        read_beats = 0;
+      end
+      default: begin
+        label = "fall with beat 1";
+        expected_beats = "beat 0 at F-1, beat 1 at F";
+        beat0_offset = -1;
+        read_beats = 2;
+      end
+    endcase
     reused = 1'b0;
     clients[0] = channel;
     clients[1] = (channel + 1) % CLIENTS;
     command_log_clear();
+    drop_beat_log[channel].delete();
     capture = 1'b1;
 
     // Earlier bursts since rst_n, each of its own line
-    for (int index = 0; index < int'(DROP_EARLIER_BURSTS[channel]); index++)
+    for (int index = 0; index < int'(DROP_EARLIER_BURSTS[timing][channel]); index++)
       push_request(index % CLIENTS, read_request(channel, index % 16, fresh_row(), draw(32)));
     drain();
     wait_cycles(20);
@@ -2311,7 +2398,8 @@ module iris_rdu_tb;
     for (int index = 0; index < 2; index++) beats_before[index] = beats_checked[clients[index]];
     @(negedge clk);
     armed_cycle = cycle;
-    mc_drop_at_beat0[channel] = 1'b1;
+    arm_drop(channel, timing, 1'b1);
+    drop_watch = 1'b1;
     victim = read_request(channel, 5, fresh_row(), 9);
     push_request(clients[0], victim);
     victim.id = 6'(draw(64));
@@ -2327,58 +2415,59 @@ module iris_rdu_tb;
     end
     wait_cycles(200);
 
-    // Cut burst and its ring entry
+    // Burst at the drop and its ring entry
+    beats = beats_around_fall(channel);
     if (drop_fall_cycle[channel] <= armed_cycle) begin
       fail($sformatf("linkbeat: mc%0d_ctrl_up did not fall", channel));
-    end else if (!drop_beat0[channel]) begin
-      fail($sformatf("linkbeat: no beat 0 on mc%0d_rd_* in the cycle of the fall (%0d)", channel,
-                     drop_fall_cycle[channel]));
-    end else if (!drop_beat1[channel]) begin
-      fail($sformatf("linkbeat: no beat 1 of tag 0x%05h on mc%0d_rd_* in the cycle after the fall",
-                     drop_tag[channel], channel));
+    end else if (beats != expected_beats) begin
+      fail($sformatf("linkbeat: %s on mc%0d, fall at cycle %0d (F): %s, expected %s", label, channel,
+                     drop_fall_cycle[channel], beats, expected_beats));
     end else begin
       landing = -1;
       foreach (landing_log[channel][index])
-        if (landing_log[channel][index].cycle == drop_fall_cycle[channel]) landing = index;
+        if (longint'(landing_log[channel][index].cycle) == longint'(drop_fall_cycle[channel]) + beat0_offset)
+          landing = index;
       line = burst_line(channel, landing);
       entry = landing % LANDING_CREDITS;
       if (line != victim.address[31:6])
-        fail($sformatf("linkbeat: the burst cut on mc%0d is for line 0x%07h, not 0x%07h", channel, line,
-                       victim.address[31:6]));
-      if (landing != int'(DROP_EARLIER_BURSTS[channel]))
-        fail($sformatf("linkbeat: %0d bursts on mc%0d before the cut one, expected %0d", landing, channel,
-                       DROP_EARLIER_BURSTS[channel]));
-      if (landing >= LANDING_CREDITS) begin
-        previous = burst_line(channel, landing - LANDING_CREDITS);
-        stale = line_data(seed, previous, 1'b1);
-        if (previous == line) fail($sformatf("linkbeat: landing entry %0d held the same line before", entry));
-        reused = 1'b1;
-        $display("linkbeat: mc%0d_ctrl_up fell with beat 0 of line 0x%07h at cycle %0d, beat 1 in the next",
-                 channel, line, drop_fall_cycle[channel]);
-        $display("linkbeat: landing entry %0d last held line 0x%07h, beat 1 data %h...", entry, previous,
-                 stale[255:224]);
-      end else begin
-        $display("linkbeat: mc%0d_ctrl_up fell with beat 0 of line 0x%07h at cycle %0d, beat 1 in the next",
-                 channel, line, drop_fall_cycle[channel]);
-        $display("linkbeat: landing entry %0d not used since rst_n", entry);
+        fail($sformatf("linkbeat: the burst at the drop on mc%0d is for line 0x%07h, not 0x%07h", channel,
+                       line, victim.address[31:6]));
+      if (landing != int'(DROP_EARLIER_BURSTS[timing][channel]))
+        fail($sformatf("linkbeat: %0d bursts on mc%0d before the one at the drop, expected %0d", landing,
+                       channel, DROP_EARLIER_BURSTS[timing][channel]));
+      $display("linkbeat: %s on mc%0d, line 0x%07h, fall at cycle %0d (F): %s", label, channel, line,
+               drop_fall_cycle[channel], beats);
+      if (timing != DROP_BEFORE_BEAT0) begin
+        if (landing >= LANDING_CREDITS) begin
+          previous = burst_line(channel, landing - LANDING_CREDITS);
+          stale = line_data(seed, previous, 1'b1);
+          if (previous == line)
+            fail($sformatf("linkbeat: landing entry %0d held the same line before", entry));
+          reused = 1'b1;
+          $display("linkbeat: landing entry %0d last held line 0x%07h, beat 1 data %h...", entry, previous,
+                   stale[255:224]);
+        end else begin
+          $display("linkbeat: landing entry %0d not used since rst_n", entry);
+        end
       end
     end
     expect_register(ADDRESS_STATUS, 32'(8'h0f & ~(8'd1 << channel)) | (32'h10 << channel), 32'h0000_00ff,
-                    $sformatf("link error with beat 0 on partition %0d", channel));
+                    $sformatf("link error (%s) on partition %0d", label, channel));
 
-    // Reads of the cut burst
+    // Reads of the burst
     outcome = "";
     for (int index = 0; index < 2; index++) begin
       taken[index] = beats_checked[clients[index]] - beats_before[index];
-      if (taken[index] != 0 && taken[index] != 2)
-        fail($sformatf("linkbeat: client %0d took %0d beats of its read of line 0x%07h", clients[index],
-                       taken[index], victim.address[31:6]));
-      outcome = {outcome, $sformatf(" client %0d %s", clients[index], (taken[index] == 0) ? "lost" : "served")};
+      if (taken[index] != read_beats)
+        fail($sformatf("linkbeat: client %0d took %0d beats of its read of line 0x%07h, expected %0d",
+                       clients[index], taken[index], victim.address[31:6], read_beats));
+      outcome = {outcome, $sformatf(" client %0d ", clients[index]), (taken[index] == 0) ? "lost" : "served"};
     end
-    $display("linkbeat: reads of the cut burst:%s", outcome);
+    $display("linkbeat: reads of the burst:%s", outcome);
 
     @(negedge clk);
-    mc_drop_at_beat0[channel] = 1'b0;
+    arm_drop(channel, timing, 1'b0);
+    drop_watch = 1'b0;
     reset_phase();
     main_reset(MAIN_RESET_CYCLES);
     hang_allowed = 1'b0;
@@ -2389,14 +2478,19 @@ module iris_rdu_tb;
   task automatic test_linkbeat();
     bit reused;
     int unsigned reused_entries;
+    drop_t timing;
     set_controllers(16, 30, 0, 2);
     start_up();
-    reused_entries = 0;
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      drop_with_beat0(channel, reused);
-      if (reused) reused_entries++;
+    for (int index = 0; index < DROP_TIMINGS; index++) begin
+      timing = drop_t'(index);
+      reused_entries = 0;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        drop_trial(channel, timing, reused);
+        if (reused) reused_entries++;
+      end
+      if (timing != DROP_BEFORE_BEAT0 && reused_entries == 0)
+        fail($sformatf("linkbeat: no burst at a drop (%s) took a landing entry used before", timing.name()));
     end
-    if (reused_entries == 0) fail("linkbeat: no cut burst took a landing entry used before");
 
     // Each partition again after rst_n
     for (int channel = 0; channel < CHANNELS; channel++)
@@ -2425,7 +2519,7 @@ module iris_rdu_tb;
       mc_issue_interval[channel] = 4'd2;
       mc_pause[channel] = 1'b0;
       mc_announce_gap[channel] = 3'd0;
-      mc_drop_at_beat0[channel] = 1'b0;
+      arm_drop(channel, DROP_WITH_BEAT0, 1'b0);
       mc_reset[channel] = 1'b1;
       good_accepted[channel] = 0;
       command_count[channel] = 0;

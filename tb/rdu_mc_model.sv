@@ -18,6 +18,9 @@ module rdu_mc_model
   input  logic         pause,
   input  logic [2:0]   announce_gap,
   input  logic         drop_at_beat0,
+  input  logic         cut_at_beat0,
+  input  logic         drop_before_beat0,
+  input  logic         drop_at_beat1,
 
   // Link
   input  logic         cmd_valid,
@@ -55,6 +58,7 @@ module rdu_mc_model
   logic [63:0] random_state = 64'd1;
   logic up = 1'b0;
   logic sending = 1'b0;
+  logic beat0_due = 1'b0;
   read_t current;
   int unsigned up_cycles = 0;
   logic announced = 1'b0;
@@ -86,6 +90,7 @@ module rdu_mc_model
     command_queue.delete();
     data_credits.delete();
     sending = 1'b0;
+    beat0_due = 1'b0;
     credits_to_send = 0;
     announced = 1'b0;
   endtask
@@ -105,10 +110,15 @@ module rdu_mc_model
       dram.delete();
       random_state = seed ^ (64'(CHANNEL + 1) * 64'h9e37_79b9_7f4a_7c15);
     end else if (!up) begin
-      // Beat 1 of the burst whose beat 0 went out with the drop
+      // Rest of the burst under way at the drop
       if (sending) begin
         send_beat(1'b1);
         sending = 1'b0;
+        beat_after_drop <= 1'b1;
+      end else if (beat0_due) begin
+        send_beat(1'b0);
+        sending = 1'b1;
+        beat0_due = 1'b0;
         beat_after_drop <= 1'b1;
       end else begin
         rd_valid <= 1'b0;
@@ -124,7 +134,8 @@ module rdu_mc_model
       end
 
       // The queue depth may be announced from the cycle in which mc_ctrl_up rises
-      if (link_up && dram.size() == 0 && !drop_at_beat0) begin
+      if (link_up && dram.size() == 0 && !drop_at_beat0 && !cut_at_beat0 && !drop_before_beat0 &&
+          !drop_at_beat1) begin
         up = 1'b1;
         ctrl_up <= 1'b1;
         up_cycles = 0;
@@ -178,6 +189,7 @@ module rdu_mc_model
 
       // Return, beats of a burst back to back; out of order between bursts
       if (sending) begin
+        if (drop_at_beat1) go_down();
         send_beat(1'b1);
         sending = 1'b0;
       end else begin
@@ -192,10 +204,16 @@ module rdu_mc_model
           current = dram[chosen];
           dram.delete(chosen);
 
-          // Asked to drop: mc_ctrl_up falls with this beat 0, and beat 1 still follows
-          if (drop_at_beat0) go_down();
-          send_beat(1'b0);
-          sending = 1'b1;
+          // Asked to drop: mc_ctrl_up falls with this beat 0 or one cycle ahead of it. A cut burst
+          // loses its beat 1, as in a controller reset between the two beats.
+          if (drop_before_beat0) begin
+            go_down();
+            beat0_due = 1'b1;
+          end else begin
+            if (drop_at_beat0 || cut_at_beat0) go_down();
+            send_beat(1'b0);
+            sending = !cut_at_beat0;
+          end
         end else begin
           rd_valid <= 1'b0;
         end
