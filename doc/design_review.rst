@@ -1328,3 +1328,62 @@ the partition of run P11.
      - Fixed. The floor is 3 ps. The swaps stop at 20% SLVT of the top's
        cells, under the 28% limit.
      - T15 ECO stage
+
+Review of the link error rule
+-----------------------------
+
+After a link error the partition now takes a burst whose beat 0 it took
+before the fall whole, and returns a ring entry only once its beat 1 has
+landed (*Interface*, Controller link). The changed rule was reviewed from the
+requirements and the sections Controller link of *Interface* and Controller
+link and Landing and fan-out of *Partition microarchitecture*, and each case
+was then read against the RTL. The review ran nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - L1
+     - ``mc_ctrl_up`` falls with beat 0 and no beat 1 follows, as after a
+       controller reset between the two beats. The entry counted as landed
+       on beat 0, and its stale beat-1 register went to every waiter.
+     - major
+     - Fixed. Beat 0 clears and beat 1 sets a flag of the entry, and the
+       return stage starts on an entry only with the flag set.
+     - ``linkerr`` run, ``linkbeat`` part (fall with beat 0 and no beat 1)
+   * - L2
+     - A beat 1 with another tag right after a taken beat 0 is written as
+       the first burst's beat 1.
+     - minor
+     - No change. The beats rule binds the controller at every level of
+       ``mc_ctrl_up``: both beats carry the command's tag on consecutive
+       cycles, and a cut burst has no beat 1 at all (L1).
+     - none (rule)
+   * - L3
+     - The link-up row let any rise of ``mc_ctrl_up`` bring the link up, so
+       after a link error a controller that came back would add 16 command
+       and 6 data credits to those still counted.
+     - minor
+     - Fixed in the text. The link comes up only without a link error since
+       ``rst_n``, as the RTL already did, and the row says that
+       ``mc_link_up`` stays high after an error.
+     - ``linkerr`` run (the errors stay until ``rst_n``)
+   * - L4
+     - The counting row read as if the command credit sent in the cycle of
+       the rise were lost, while the command-credit row allows it.
+     - minor
+     - Fixed in the text. A command credit counts from the cycle of the
+       rise to the cycle of the fall.
+     - ``credits`` run (a queue of depth 1 with its credit in the cycle of
+       the rise)
+   * - L5
+     - ``rst_n`` between the two beats of a burst.
+     - none
+     - Not a fault. Reset clears the ring and the landing flag, and
+       nothing is taken in reset.
+     - none (read in the RTL only)
