@@ -462,6 +462,10 @@ Results).
      - 18 of 20
      - 26 of 30, 18 of 20
 
+With the ``linkbeat`` part in the ``linkerr`` run, the same command at
+commit 8167237 caught 28 of 30 and 16 of 20 at the top and 26 of 30 and 19
+of 20 in the partition.
+
 The top-level mutants caught by the new checks are a waiter free queue allowed to fill to 12 (exhaustion, a hang or a reused
 chain head), group 6 of the waiter free list never found (only 122 of 128
 reads reached the partition), a pending count stuck at 0 (a hang with two

@@ -365,7 +365,7 @@ area, macros left out. Cell counts are from synthesis
    * - T16
      - iris_rdu
      - 2f28bdc to a04e608 (clean build of release 1.1: no clock edit in the ECO stage, flavour swaps on its extraction after the route)
-     - second ECO stage, hand-off, ``signoff run`` stopped after 42 min with ``lvs`` and ``drc`` failed; a third ECO stage and sign-off running at the commit of this record
+     - second ECO stage, hand-off, ``signoff run`` stopped after 42 min with ``lvs`` and ``drc`` failed; a third ECO stage and hand-off, whose ``signoff run`` had passed 14 checks, ``lvs`` among them, when the build folder was lost with the machine (no verdict)
      - 2,349 hold buffers (clock report); 6,793.8 um2 top cell area (sign-off placement)
      - +3.0 (functional, ECO's extraction); slack passed in sign-off
      -

@@ -1,0 +1,125 @@
+Build of the link error mend: runs P13 and T17
+==============================================
+
+A link error between the two beats of a burst could send a client a beat
+that the controller never sent for its line. The mend changes the
+partition's RTL, so both levels were built again from an empty folder, as
+runs P13 (partition) and T17 (top), and signed off again.
+
+The fault
+---------
+
+``rdu_mc_link`` took each beat on its own when the link was up, and the link
+state clears at the end of the cycle in which the partition sees the fall of
+``mc_ctrl_up``. With the fall in the cycle of a beat 0, beat 0 landed and
+beat 1, one cycle later, was ignored. The fan-out marked the ring entry as
+landed on beat 0, walked its waiters and sent both beat registers of the
+entry, so every waiter took beat 1 from the register of the entry's previous
+burst (another line), with ``rresp`` OKAY and ``rlast`` set. The entry's data
+credit was counted as freed as well. A controller that stops between the two
+beats, as a controller reset on its own does, gave the same stale beat 1.
+
+The mend
+--------
+
+* ``rdu_mc_link`` (commit b3643aa): beat 1 lands whenever its beat 0 landed
+  in the cycle before, whatever the link state, so a burst sent whole before
+  the link error is taken whole.
+* ``rdu_fanout`` (commit 81095e9): beat 0 clears and beat 1 sets a flag of
+  each ring entry, and the return stage loads an entry's beats only with the
+  flag set. A burst cut before its beat 1 is never returned, nor is its data
+  credit freed, and its reads are lost with the partition's other
+  outstanding reads.
+
+*Interface*, Controller link, states which beats are taken after the fall.
+In normal operation beat 1 lands at least three cycles before the return
+stage reaches the entry, so the bench's figures did not move: 3,795 cycles
+for the workload, 3.8 beats per cycle, a miss latency of 9 cycles and 2.228
+beats per cycle in the random run, as before.
+
+The test
+--------
+
+The ``linkerr`` run ends with a ``linkbeat`` part (also ``+test=linkbeat``
+alone): each controller in turn lowers ``mc_ctrl_up`` around the beats of a
+burst with two waiters, after enough earlier bursts that the burst takes a
+ring entry last used by another line. Sign-off allows 12 bench runs and the
+list had 12, so the part runs inside ``linkerr``.
+``signoff run signoff/rdu_part.toml --only design,bench -j 4`` with each
+module put back as it was before its mend:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Bench
+     - First error
+   * - link and fan-out before the mend
+     - 14 of 15, ``linkerr`` stopped after 20 errors
+     - ``client 1 request 374 (line 0x1000a89): got rid 31 rresp 0 rlast 1
+       data 88f58192..., expected rid 31 rresp 0 rlast 1 data d357c66c...``
+       (beat 1 of an older line)
+   * - fan-out before its mend
+     - 14 of 15, ``linkerr`` failed (16 errors, fall with beat 0 and no
+       beat 1)
+     - ``linkbeat: client 0 took 2 beats of its read of line 0x1017289,
+       expected 0``
+   * - link before its mend
+     - 14 of 15, ``linkerr`` failed (8 errors)
+     - ``linkbeat: client 0 took 0 beats of its read of line 0x1000a89,
+       expected 2``
+   * - both mended
+     - 15 of 15
+     -
+
+The rounds with the fall one cycle before beat 0 and in the
+cycle of beat 1 were each seen to fail on a link edited for the purpose
+(beats taken whatever the link state; beats taken only while the registered
+level is high). The locked link checker counts every beat after the cycle of
+a fall as a controller fault, so the testbench turns it off in the cycles in
+which the model sends a beat after its own drop, and the test checks those
+beats itself.
+
+Not produced by the test: a fall two or more cycles before beat 0, a fall
+at the beat 0 that follows another burst's beat 1 or while an earlier burst
+is still being returned, a fall under R back-pressure, bursts with more than
+two waiters, and the controller reset itself placed between the beats (the
+model's drop stands in for it). Whether the cut entry's data credit is
+freed cannot be seen at the ports, because data credits stop at the error.
+
+Function checks on the mended RTL, from the working checkout (lock compared),
+at commit 8167237:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - lock
+     - bench
+     - coverage
+     - mutants, all
+     - mutants, control
+   * - ``rdu_part``
+     - 3 of 3
+     - 15 of 15
+     - 3 of 3
+     - 26 of 30 (bar 85%)
+     - 19 of 20 (bar 70%)
+   * - ``iris_rdu``
+     - 3 of 3
+     - 16 of 16
+     - 3 of 3
+     - 28 of 30 (bar 85%)
+     - 16 of 20 (bar 70%)
+
+The partition's survivors are those of P12's release run: burst entry 78
+never free, the waiter RAM's clock inverted, the two stuck terms of the
+burst free list's group search, and the beat 1 index of the landing ring
+also loaded on beat 1. None lies in the mended logic. The top's six are in
+the waiter list's written-flag clear, the decode's input ready, the
+register port (the ``config_ack`` term of the drain cap transfer, and the
+idle-and-request term of ``control_write`` inverted), a return crossbar
+arbiter's reset value and the fan-out return queue's write pointer. The
+``control_write`` mutant is not among the survivors that *Verification*
+explains, and no test was added for it, because this change touches no
+test outside the link error.
