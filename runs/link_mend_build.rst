@@ -123,3 +123,79 @@ arbiter's reset value and the fan-out return queue's write pointer. The
 ``control_write`` mutant is not among the survivors that *Verification*
 explains, and no test was added for it, because this change touches no
 test outside the link error.
+
+How the build ran
+-----------------
+
+``make -j2 signoff NUM_CORES=8 TOP_CORES=6 TOP_ROUTE_CORES=12`` in a fresh
+clone with an empty build folder, on this 15-core, 48 GB machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time (UTC, 2026-12-26)
+     - Commit of the clone
+     - What ran
+   * - 18:31
+     - b3643aa
+     - ``make -j2 signoff`` started in an empty build folder, with the link
+       mend alone
+   * - 18:40
+     - 81095e9
+     - the make was stopped in the partition's clock stage, to take in the
+       fan-out mend, and started again in the same folder. The SRAM views
+       and the top's synthesis, whose inputs the fan-out mend does not
+       change, were found up to date by their content stamps; the
+       partition ran again from synthesis
+   * - 19:21
+     - 8167237
+     - the clone moved on to the testbench with the ``linkbeat`` part and
+       the documents, which no stage reads, before the partition's
+       ``signoff run``
+
+Partition P13
+-------------
+
+The mended partition has 33,881 cells at synthesis (P12: 33,361) and 9,584
+flops, 6 more than before. The global route had no overflow, with setup
++12.9 ps and hold +8.0 ps after repair. The detailed route took 90.6 min on
+8 threads (P12: 68.0 min), with 20,960 markers after its first iteration,
+4,153 after the second, 3,230 after the third (27 min), 3 after the fifth
+and none at its end. The ECO stage read setup +21.6 ps and hold
++3.4 ps on its extraction and had nothing to repair (``ECO: nothing to
+repair``), so it took 1.9 min.
+
+``make signoff``'s ``signoff run`` of the partition gave ``SIGNOFF PASS
+rdu_part: 28 passed``, with ``lock`` not applicable in the clone
+(``runs/signoff_p13_rdu_part.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P12 (release 1.1)
+     - P13
+   * - setup slack, slow
+     - +16.6 ps
+     - +19.4 ps (``ret_ready`` to ``u_fanout.ret_data[61]``)
+   * - hold slack, worst corner
+     - +1.1 ps
+     - +3.4 ps
+   * - cell area
+     - 6,432.6 um2
+     - 6,461.0 um2
+   * - wire length
+     - 297,060 um
+     - 295,720 um
+   * - power at virus activity (TT)
+     - 21.93 mW
+     - 22.04 mW
+   * - static IR drop, VDD and VSS
+     - 0.80 and 0.84 mV
+     - 0.80 mV (0.11%) and 0.86 mV (0.12%)
+   * - mutants, all and control
+     - pass, with the survivors listed above (release run)
+     - 26 of 30, 19 of 20, the same survivors
+   * - gate-level runs
+     - 24 of 24
+     - 24 of 24
