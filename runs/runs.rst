@@ -374,6 +374,18 @@ area, macros left out. Cell counts are from synthesis
      - 0 router markers in the route and in the ECO's changed-net route (458 nets); sign-off drc: 27,428 V1 enclosure, 3,242 corner-spacing and 4 spacing misses from wires that the extraction had rewritten before the save, and 3 GDS slivers (fixed at a04e608)
      - 6,793.8 (sign-off placement)
      - :doc:`clean_build_1_1`; register skew 44.8 / 49.0 ps after the tree, 60.3 / 42.5 ps final (slow / fast)
+   * - P13
+     - rdu_part
+     - 81095e9 (link error mend: a burst whose beat 0 is taken is taken whole, a ring entry returned only once its beat 1 has landed); clone at 8167237 for the sign-off
+     - hand-off, whole sign-off in make (``SIGNOFF PASS``, 28 passed, ``lock`` not applicable in the clone)
+     - 33,881 (9,584)
+     - +19.4 (sign-off)
+     - 0
+     - +3.4 (sign-off)
+     - 0
+     - 0 router markers (route 90.6 min on 8 threads: 20,960 after iteration 0, 0 at the end); ECO with nothing to repair
+     - 6,461.0 (sign-off)
+     - :doc:`link_mend_build`
 
 Continuous integration
 ----------------------
