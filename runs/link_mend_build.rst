@@ -167,7 +167,10 @@ repair``), so it took 1.9 min.
 
 ``make signoff``'s ``signoff run`` of the partition gave ``SIGNOFF PASS
 rdu_part: 28 passed``, with ``lock`` not applicable in the clone
-(``runs/signoff_p13_rdu_part.txt``):
+(``runs/signoff_p13_rdu_part.txt``). ``signoff run signoff/rdu_part.toml
+--release -j 3`` from the working checkout on the same build, at commit
+35dd7b0, gave ``SIGNOFF PASS rdu_part: 29 passed``, lock included
+(``runs/release_p13_rdu_part.txt``). Its figures against P12's:
 
 .. list-table::
    :header-rows: 1
