@@ -160,8 +160,8 @@ The mended partition has 33,881 cells at synthesis (P12: 33,361) and 9,584
 flops, 6 more than before. The global route had no overflow, with setup
 +12.9 ps and hold +8.0 ps after repair. The detailed route took 90.6 min on
 8 threads (P12: 68.0 min), with 20,960 markers after its first iteration,
-4,153 after the second, 3,230 after the third (27 min), 3 after the fifth
-and none at its end. The ECO stage read setup +21.6 ps and hold
+4,153 after the second, 3,230 after the third (27 min), 189, 3 and none
+after the sixth. The ECO stage read setup +21.6 ps and hold
 +3.4 ps on its extraction and had nothing to repair (``ECO: nothing to
 repair``), so it took 1.9 min.
 
@@ -202,3 +202,82 @@ rdu_part: 28 passed``, with ``lock`` not applicable in the clone
    * - gate-level runs
      - 24 of 24
      - 24 of 24
+
+Top T17
+-------
+
+The top's RTL, constraints and flow are those of T16; only the partition's
+views changed. Its tree after the global-route stage met the skew goal at
+both corners, with every partition pin within 15 ps of its target but
+``u_part1`` at fast (15.0 ps), and the stage added 1,547 hold buffers and ended with hold +4.7 ps on its
+global routes. The detailed route took 76.7 min on 12 threads at a peak of
+24.5 GB (T16: 59.5 min), with 19,516 markers after its first iteration
+(T16: 19,946), then 2,539, 1,680, 26, 3, 3 and none. The ECO stage (33.5
+min, peak 28.7 GB) added 52 hold buffers and 33 repair buffers, routed 456
+changed nets (2,939 markers after the first iteration, then 201, 125, 2 and
+none), and ended on its own extraction with::
+
+  Swap ECO after route: setup WNS 5.9 ps, hold WNS 3.2 ps, 2 slew misses
+  _33357_/Y                             320.00  333.84  -13.84 (VIOLATED)
+  u_return_crossbar.gen_partition[1].u_input_register.out_data[188]$_DFF_P_/SI  320.00  324.99   -4.99 (VIOLATED)
+  Swap ECO after route, slew drivers: setup WNS 5.9 ps, hold WNS 3.2 ps, 1 slew misses
+  ECO: 71 swaps, SLVT share of the top's cells 5.06%
+
+The slew-driver swap took the second pin under the limit. ``_33357_`` is an
+``INVx2`` already in SLVT at (308.4, 114.8) um in the top band, and it
+drives the ``req_slot[0]`` pin of ``u_part3``, whose outline begins 160 um
+to its right, so no flavour swap can mend it: it needs a larger driver or a buffer, which
+means a routed ECO.
+
+From the clock reports (``build/iris_rdu/reports/clock_*.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - after the tree, slow
+     - final, slow
+     - after the tree, fast
+     - final, fast
+   * - register latency, mean
+     - 572.7 ps
+     - 559.3 ps (-13.4)
+     - 357.1 ps
+     - 347.8 ps (-9.3)
+   * - register skew (goal 50 ps)
+     - 43.3 ps
+     - 46.0 ps
+     - 35.1 ps
+     - 38.4 ps
+   * - registers more than 25 ps from the mean
+     - 0
+     - 0
+     - 0
+     - 0
+   * - partition pins against target (goal 15 ps)
+     - +5.6 to +14.0 ps
+     - +11.2 to +31.6 ps (``u_part1`` to ``u_part3`` miss)
+     - +7.0 to +15.0 ps
+     - +11.1 to +26.2 ps (``u_part1`` to ``u_part3`` miss)
+   * - hold buffers (goal 2,800)
+     -
+     - 1,599
+     -
+     -
+
+The register skew met its goal after the route for the first time (T16:
+60.3 ps at slow), and the detailed route moved the mean 13.4 ps earlier,
+within the 15 ps that the plan allows. The partition pins did not follow:
+the partitions' own insertion (273.6 ps at slow in P13's routed view) sets
+their target, and three of the four ended 21.6 to 31.6 ps late at slow. The
+top's hold buffers fell from T16's 2,349 to 1,599, 785 of them in the
+ingress and 592 in the crossbar's partition inputs.
+
+Layout picture
+--------------
+
+.. image:: iris_rdu_t17.png
+
+T17's final database after its ECO stage, drawn by ``flow/common/picture.tcl``
+in make: the top band's logic and its sixteen SRAMs above the four
+partitions.
