@@ -8,11 +8,14 @@ partitions in a row along the south edge and an 80 um band above them
 (*Specification*, Floorplan). The chip sees the top's ports only. These notes
 give what the chip team needs beyond *Interface*.
 
-Every figure names the run that made it (*Runs*). Runs P11 and T13 are the
-clean build of both levels from an empty build folder (*Clean build: runs P11
-and T13*): P11 is the signed-off and released partition, and T13 is the top's
-final database, which reads P11's hand-off views. Earlier runs (P10, T9 to
-T12) were built stage by stage on each other's databases.
+Every figure names the run that made it (*Runs*). Runs P13 and T17 are the
+build of the current design, with the link error mend, from an empty build
+folder (*Build of the link error mend: runs P13 and T17*): P13 is the
+signed-off and released partition, and T17 is the top's final database, which
+reads P13's hand-off views. Runs P11 and T13 are release 1.0, the clean build
+of the RTL before the mend (*Clean build: runs P11 and T13*). Figures in these
+notes that name P11 or T13 were not measured again on P13 and T17, whose
+floorplan, grid and flow are the same.
 
 Hand-off views
 --------------
@@ -641,32 +644,37 @@ Not covered
 Sign-off status
 ---------------
 
-The partition is signed off and released. On run P11, ``make signoff``'s
+The partition is signed off and released. On run P13, ``make signoff``'s
 whole ``signoff run signoff/rdu_part.toml`` ended in ``SIGNOFF PASS`` (28
 checks passed), and ``signoff run signoff/rdu_part.toml --release`` on the
 same build in ``SIGNOFF PASS`` (29 passed, lock included), with setup
-+16.4 ps and hold +1.1 ps in every mode and corner, a clean route, DRC and
++19.4 ps and hold +3.4 ps in every mode and corner, a clean route, DRC and
 LVS.
 
-The top is signed off and released. ``make signoff``'s whole run on run T13
-passed 28 checks, among them slack (setup +6.0 ps at the slow corner, hold
-+3.7 ps at the fast corner, both modes, every corner), clocks, electrical,
-routing, drc, lvs, power and ir, and failed one item of ``record``: the cell
-area lay 2.005% above the figure recorded from run T12, against a band of
-2%. The record was renewed from T13, and ``signoff run
-signoff/iris_rdu.toml --release`` on the same build then ended in ``SIGNOFF
-PASS`` (30 checks passed). This is release 1.0.
+The top of the current design is not signed off. On run T17, ``make
+signoff``'s ``signoff run signoff/iris_rdu.toml`` had passed 20 checks,
+among them slack (setup and hold in both modes at every corner), drc, lvs,
+gatesim and power, and failed ``electrical`` on one pin over the slew limit
+(``_33357_/Y``, 333.8 ps against 320 ps at the slow corner), when these
+notes were written; its remaining checks had not reported. The project's
+flat timing misses hold at the fast corner (below). Both misses stand in
+``signoff/pending``. Release 1.0 (runs P11 and T13, commit 0a7c3bf) is the
+last top that was signed off and released (``SIGNOFF PASS``, 30 checks with
+``--release``), and it has the link error fault that the current design
+mends.
 
 Besides ``signoff``, the project runs its own checks, each with a failing case
-of its own (``make signoff`` runs them all after the two sign-off runs). All
-of them passed in the clean build's ``make signoff``.
+of its own (``make signoff`` runs them all after the two sign-off runs).
+The SRAM power and the assembled IR map read the top's sign-off results, so
+they were not run on T17; their results below are release 1.0's (T13 with
+P11).
 
 .. list-table:: Project checks
    :header-rows: 1
 
    * - Check
      - Target
-     - Result (``make signoff`` on T13 with P11)
+     - Result (T17 with P13)
    * - four-state simulation
      - no control output unknown after reset
      - pass, 17 partition and 50 top outputs
@@ -675,20 +683,21 @@ of them passed in the clean build's ``make signoff``.
      - pass on the final netlists, partition (8 chains) and top (9 chains)
    * - flat timing of the assembled block
      - slack not negative at both corners
-     - pass: slow setup +5.99 ps and hold +18.35 ps; fast setup +157.57 ps
-       and hold +2.76 ps
+     - miss: slow setup +6.83 ps and hold +17.94 ps; fast setup +168.90 ps
+       and hold -5.88 ps (104 endpoints from ``mc3_rd_*`` and ``mc1_rd_data``
+       into ``u_part3`` and ``u_part1``)
    * - SLVT share
      - at most 28% of cells
-     - partition 16.61%, top's own 5.11%, assembled 13.90%
+     - partition 16.11%, top's own 4.94%, assembled 13.70%
    * - channel width
      - at most 10 um
      - 9.936 um
    * - SRAM power of the power run
      - 7 mW per partition, 16 mW in the top
-     - 7.0 mW, 16.0 mW
+     - not run on T17 (T13 with P11: 7.0 mW, 16.0 mW)
    * - assembled IR map
      - at most 3% per rail at 1.25 times virus power
-     - 1.45% VDD, 1.51% VSS
+     - not run on T17 (T13 with P11: 1.45% VDD, 1.51% VSS)
    * - floorplan and scan targets (CI)
      - utilization, keep-outs, pin sides, macro orientation, chains, routing
        layers

@@ -386,6 +386,18 @@ area, macros left out. Cell counts are from synthesis
      - 0 router markers (route 90.6 min on 8 threads: 20,960 after iteration 0, 0 at the end); ECO with nothing to repair
      - 6,461.0 (sign-off)
      - :doc:`link_mend_build`
+   * - T17
+     - iris_rdu
+     - 81095e9 (flow of T16, with P13's views); clone at 8167237 for the sign-off
+     - ECO stage, hand-off; ``signoff run`` not ended after 62 min (20 passed, ``electrical`` failed on one slew pin, 9 not reported)
+     - 35,715 synthesized; 1,599 hold buffers (clock report)
+     - +5.9 (functional, ECO's extraction); slack passed in sign-off
+     -
+     - +3.2 (functional, ECO's extraction); flat timing at fast -5.88
+     - 0
+     - 0 router markers in the route (76.7 min on 12 threads) and in the ECO's changed-net route (456 nets); drc and lvs pass
+     -
+     - :doc:`link_mend_build`; register skew 43.3 / 35.1 ps after the tree, 46.0 / 38.4 ps final (slow / fast)
 
 Continuous integration
 ----------------------
