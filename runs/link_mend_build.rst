@@ -285,14 +285,14 @@ partitions.
 T17's sign-off
 --------------
 
-Make's ``signoff run signoff/iris_rdu.toml -j 12`` started at 23:04. It
+Make's ``signoff run signoff/iris_rdu.toml -j 12`` started at 23:05. It
 failed ``electrical`` on the one pin that the ECO stage had left::
 
   FAIL  electrical   11 of 13 items passed, 2139 s
           fail slew/func/SS: 1 pins over; worst _33357_/Y 0.3338 ns (at most 0.32)
           fail slew/shift/SS: 1 pins over; worst _33357_/Y 0.3338 ns (at most 0.32)
 
-At 00:05, 62 minutes in, it had also passed size, design, equiv, structure,
+At 00:10, 64 minutes in, it had also passed size, design, equiv, structure,
 bench (16 of 16), rtl, coverage, placement, crossings, gatesim (24 of 24),
 grid, lvs (7 of 7), mutants (28 of 30 and 16 of 20), macros, parasitics,
 slack (39 of 39), corners, power and drc (3 of 3); ``ir``, ``clocks``,

@@ -389,7 +389,7 @@ area, macros left out. Cell counts are from synthesis
    * - T17
      - iris_rdu
      - 81095e9 (flow of T16, with P13's views); clone at 8167237 for the sign-off
-     - ECO stage, hand-off; ``signoff run`` not ended after 62 min (20 passed, ``electrical`` failed on one slew pin, 9 not reported)
+     - ECO stage, hand-off; ``signoff run`` not ended after 64 min (20 passed, ``electrical`` failed on one slew pin, 9 not reported)
      - 35,715 synthesized; 1,599 hold buffers (clock report)
      - +5.9 (functional, ECO's extraction); slack passed in sign-off
      -

@@ -7,13 +7,13 @@ Iris-RDU is the read-deduplication and reorder unit of an HBM3 controller, in AS
 The design at commit 81095e9 takes a burst whole across a link error, and is built by runs P13 (partition) and T17 (top) of one `make -j2 signoff` from an empty build folder ([Build of the link error mend: runs P13 and T17](runs/link_mend_build.rst)). The build's clone was at commit 8167237; the commits after 81095e9 change only the testbench and documents, which no stage reads. Every figure below comes from that build unless its row names another run. Status at the commit that carries these figures:
 
 - **Partition `rdu_part` (P13): signed off and released.** `make signoff`'s run gave `SIGNOFF PASS rdu_part: 28 passed` ([runs/signoff_p13_rdu_part.txt](runs/signoff_p13_rdu_part.txt)), and `signoff run signoff/rdu_part.toml --release` on the build, at commit 35dd7b0, gave `SIGNOFF PASS rdu_part: 29 passed`, lock included ([runs/release_p13_rdu_part.txt](runs/release_p13_rdu_part.txt)). Setup +19.4 ps, hold +3.4 ps, 6,461.0 um2, 22.04 mW; its route ended with no marker and its ECO stage had nothing to repair.
-- **Top `iris_rdu` (T17): not signed off.** Its route and its ECO stage's changed-net route ended with no marker, and the ECO stage ended at setup +5.9 ps and hold +3.2 ps on its extraction, with register skew 46.0 ps at slow (goal 50 ps, met after the route for the first time), 1,599 hold buffers and one pin over the slew limit. Make's `signoff run` of the top had not ended when these figures were written (00:05, after 62 minutes): it had passed 20 checks, among them slack (39 of 39 items), drc, lvs, gatesim, equiv, mutants and power, and failed `electrical`; `ir`, `clocks`, `routing`, `sdc`, `constrained`, `exceptions`, `levels`, `goals` and `record` were still to report. Two misses stand in signoff/pending: `electrical` (`_33357_/Y`, an SLVT `INVx2` driving `u_part3`'s `req_slot[0]`, 333.8 ps against 320 ps) and the project's flat timing (hold -5.88 ps at fast on the controller inputs of `u_part3` and `u_part1`, whose clock pins end late). Both need a routed ECO on T17's database, which has not been written.
+- **Top `iris_rdu` (T17): not signed off.** Its route and its ECO stage's changed-net route ended with no marker, and the ECO stage ended at setup +5.9 ps and hold +3.2 ps on its extraction, with register skew 46.0 ps at slow (goal 50 ps, met after the route for the first time), 1,599 hold buffers and one pin over the slew limit. Make's `signoff run` of the top had not ended when these figures were written (00:10, 64 minutes in): it had passed 20 checks, among them slack (39 of 39 items), drc, lvs, gatesim, equiv, mutants and power, and failed `electrical`; `ir`, `clocks`, `routing`, `sdc`, `constrained`, `exceptions`, `levels`, `goals` and `record` were still to report. Two misses stand in signoff/pending: `electrical` (`_33357_/Y`, an SLVT `INVx2` driving `u_part3`'s `req_slot[0]`, 333.8 ps against 320 ps) and the project's flat timing (hold -5.88 ps at fast on the controller inputs of `u_part3` and `u_part1`, whose clock pins end late). Both need a routed ECO on T17's database, which has not been written.
 
 Release 1.0 (runs P11 and T13, commit 0a7c3bf, [Clean build: runs P11 and T13](runs/clean_build.rst)) is the last release, built from the RTL before the mend, with the fault that the mend removes. The build of release 1.1 (runs P12 and T16, [Clean build of release 1.1](runs/clean_build_1_1.rst)) released its partition; its top never got a sign-off verdict, because the build folder was lost with the machine while its `signoff run` was running.
 
 ## Targets and results
 
-Each figure names the run that made it. Runs P1 to P13 and T1 to T17 are recorded in [runs/runs.rst](runs/runs.rst), each with its commit. The current column comes from runs P13 and T17: each level's whole `signoff run` in `make -j2 signoff` (`SIGNOFF PASS rdu_part: 28 passed`; the top's run had passed 20 checks and failed `electrical` when it was read, 62 minutes in, with 9 still running), the stage logs and clock reports of the same build, and the project's checks in the same make. Release 1.0's column comes from runs P11 and T13 (RTL before the link error mend); release 1.1's figures are in its record.
+Each figure names the run that made it. Runs P1 to P13 and T1 to T17 are recorded in [runs/runs.rst](runs/runs.rst), each with its commit. The current column comes from runs P13 and T17: each level's whole `signoff run` in `make -j2 signoff` (`SIGNOFF PASS rdu_part: 28 passed`; the top's run had passed 20 checks and failed `electrical` when it was read, 64 minutes in, with 9 still running), the stage logs and clock reports of the same build, and the project's checks in the same make. Release 1.0's column comes from runs P11 and T13 (RTL before the link error mend); release 1.1's figures are in its record.
 
 | target | specification | current design (P13, T17) | release 1.0 (P11, T13) |
 |---|---|---|---|
@@ -58,7 +58,7 @@ Done for the link error mend ([Build of the link error mend](runs/link_mend_buil
 
 Open, and the next work:
 - the top is not signed off (T17): one pin over the slew limit (`_33357_/Y`, 333.8 ps against 320 ps) fails `electrical`, and flat timing misses hold by 5.88 ps at fast on 104 controller inputs of `u_part3` and `u_part1`, whose clock pins end 20 to 26 ps after their target at fast. Both stand in signoff/pending, and both need a routed ECO on T17's database (a larger driver or a buffer on the one net, hold buffers on those inputs), which is the next work. Release 1.0 stands for the top until then, with the link error fault that the mend removes;
-- the 6-hour goal for one unattended `make -j2 signoff` is not met as stated: the build was stopped once, 9 minutes in, to take in the fan-out mend; the top's hand-off came 4 h 32 min after the first start, and its `signoff run` had not ended 62 minutes later;
+- the 6-hour goal for one unattended `make -j2 signoff` is not met as stated: the build was stopped once, 9 minutes in, to take in the fan-out mend; the top's hand-off came 4 h 32 min after the first start, and its `signoff run` had not ended 64 minutes later;
 - register skew after the detailed route: met in T17 (46.0 ps slow, 38.4 ps fast), but the partitions' clock pins end 21.6 to 31.6 ps late at slow against 15 ps (`u_part1` to `u_part3`), because the route moves the top's registers 13.4 ps earlier and leaves the partition feeds;
 - the partition's route (90.6 minutes in P13, 68.0 in P12) is set by pin access and the grid's via stacks in the dense logic; taking the clock tree's double-spacing rule off for the route cut a clip's route time by 44%, and it has not been tried on the whole partition;
 - the top's scan order could stitch each scan input to a flop on the same clock leaf, which would take about 300 hold buffers out; not done;
