@@ -524,9 +524,13 @@ detailed router then follows the same guides. The stages are:
    split three leaf nets and padded 124 leaves, estimated from placement,
    took the register skew from 65.1 to 112.6 ps after their route. First
    slew is repaired, and a load over its limit more than 40 um from its
-   driver gets a buffer on the wire between them, off any macro. Hold is
-   repaired with a 3 ps margin, reading the partitions' clock-to-output
-   arcs as an early path (below). Cells on paths that miss setup at the
+   driver gets a buffer on the wire between them, off any macro. A driver
+   over its limit whose net has one load and no port counts as that load,
+   since a partition's view sets no slew limit on its pins (in run T17 an
+   inverter whose only load was a partition pin 203 um away ended 13.8 ps
+   over). Hold is repaired with a 3 ps margin, reading the partitions'
+   clock-to-output arcs as an early path and the partitions' inputs with
+   12 ps more hold uncertainty (both below). Cells on paths that miss setup at the
    slow corner become SLVT, and cells on paths that miss hold at the fast
    corner become RVT where their own setup slack stays above 60 ps. Each
    swap is timed at once and taken back if the worst slack of the other
@@ -556,6 +560,15 @@ get the constraints' early derate (0.95) times a further ratio. Sign-off
 keeps the constraints as they are, and flat timing of the assembled block
 checks the result. Release 1.0 used a ratio of 0.90, found by trial on
 flat timing (run T12 still missed by 1.83 ps at 0.946).
+
+The view also reads hold at the partition's inputs better than the
+partition's netlist does in place. In run T17 with P13 at the fast corner,
+flat timing read the 1,116 controller inputs of the four partitions 4.4 to
+11.8 ps worse than the view (median 10.5 ps), and 104 of them missed hold
+by up to 5.88 ps while the view passed them. The cause was not found. For
+the ECO stage's hold repair the partitions' clock pins therefore get 12 ps
+more hold uncertainty than the constraints give; sign-off keeps the
+constraints as they are, and flat timing checks the result.
 
 The flow's clock report gives, after the global-route trim (on the wires
 estimated from the global routes) and after the ECO stage (on the

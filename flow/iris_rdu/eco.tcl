@@ -14,6 +14,7 @@ set eco_slew_split_um 40
 set eco_slew_buffer BUFx4_ASAP7_75t_R
 set eco_slew_clock_buffer BUFx12f_ASAP7_75t_L
 set eco_hold_margin_ps 3
+set eco_partition_input_hold_ps 12
 set eco_sizing_passes 4
 # A setup swap goes to the fastest flavour and a hold swap to the slowest. Each swap is timed at
 # once and taken back if the worst path through the cell, in the other check, falls under its
@@ -27,6 +28,40 @@ set swap_setup_floor_ps 10
 set swap_hold_floor_ps 3
 # The specification's limit on the SLVT share of cells, kept with room for the partitions'
 set swap_slvt_share_max 0.20
+
+# Hold uncertainty of the SDC's main clock, and the repair's extra on the partitions' clock pins
+# (on = 1) or none (on = 0)
+proc partition_input_hold_extra {on} {
+  global level_sdc eco_partition_input_hold_ps
+  set sdc [open $level_sdc]
+  set text [read $sdc]
+  close $sdc
+  if {![regexp {set_clock_uncertainty -hold ([0-9.]+) \[get_clocks clk\]} $text -> hold_ps]} {
+    error "ECO: no hold uncertainty of clk in $level_sdc"
+  }
+  set clock_pins [get_pins -of_objects [get_cells -filter "ref_name == rdu_part"] -filter "name == clk"]
+  if {[llength $clock_pins] != 4} {
+    error "ECO: [llength $clock_pins] partition clock pins, 4 expected"
+  }
+  if {$on} {
+    set_clock_uncertainty -hold [expr {$hold_ps + $eco_partition_input_hold_ps}] $clock_pins
+  } else {
+    unset_clock_uncertainty -hold $clock_pins
+  }
+}
+
+# Worst hold slack at the partitions' inputs at the fast corner
+proc partition_input_hold_wns {} {
+  set worst ""
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == rdu_part"] -filter "direction == input"] {
+    set slack [get_property $pin slack_min]
+    if {![string is double -strict $slack]} continue
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
 
 open_routed_stage $build/routed.odb $build/routed.spef
 set macro_masters [lsort -unique [lmap inst [macro_instances] {[$inst getMaster] getName}]]
@@ -59,10 +94,22 @@ repair_electrical 0
 # halfway first, off any macro or partition. insert_buffer adds nothing on a clock net, so a
 # clock buffer there is made in the database. These go in ahead of the swaps: once a cell has
 # been swapped, insert_buffer stops with EST-0104.
+# A driver over the limit whose net has one load and no port counts as that load: run T17
+# ended with one such driver, an inverter whose only load was a partition pin 160 um away, since
+# a partition's view sets no slew limit on its pins and the flavour swap alone left it 13.8 ps over.
 set split 0
 foreach name [slew_violators] {
   set pin [get_pins $name]
-  if {$pin eq "" || [$pin instance] eq "NULL" || [get_property $pin direction] ne "input"} continue
+  if {$pin eq "" || [$pin instance] eq "NULL"} continue
+  set direction [get_property $pin direction]
+  if {$direction eq "output"} {
+    set violator_net [get_nets -of_objects $pin]
+    set loads [get_pins -of_objects $violator_net -filter "direction == input"]
+    if {[llength $loads] != 1 || [llength [get_ports -quiet -of_objects $violator_net]] > 0} continue
+    set pin [lindex $loads 0]
+  } elseif {$direction ne "input"} {
+    continue
+  }
   set load [sta::sta_to_db_pin $pin]
   set net [$load getNet]
   set driver [$net getFirstOutput]
@@ -112,8 +159,16 @@ report_swap_slacks "ECO slew, $split buffers"
 # specification); sign-off keeps the SDC as it is, and flat timing checks the result.
 set partitions [get_cells -filter "ref_name == rdu_part"]
 set_timing_derate -early [expr {$sdc_early_derate * $partition_early_path_ratio}] -cell_delay $partitions
+# The partition's view also reads hold at its inputs better than its netlist does in place: in
+# run T17 with P13 at the fast corner, flat timing read the 1,116 controller inputs of the four
+# partitions 4.4 to 11.8 ps (median 10.5 ps) worse than the view did, and 104 of them missed
+# hold by up to 5.88 ps. For this repair the partitions' clock pins get eco_partition_input_hold_ps
+# more hold uncertainty than the SDC's; sign-off keeps the SDC as it is, and flat timing checks
+# the result.
 set names_before [cell_masters]
+partition_input_hold_extra 1
 hold_repair $eco_hold_margin_ps 2
+partition_input_hold_extra 0
 set hold_added 0
 foreach inst [[block] getInsts] {
   if {![dict exists $names_before [$inst getName]]} {
@@ -209,6 +264,11 @@ foreach corner {slow fast} {
 }
 read_constraints $level_sdc
 report_swap_slacks "ECO after route"
+set plain [partition_input_hold_wns]
+partition_input_hold_extra 1
+puts [format "ECO after route: partition inputs, hold WNS %.1f ps, and %.1f ps with %d ps more uncertainty" \
+  $plain [partition_input_hold_wns] $eco_partition_input_hold_ps]
+partition_input_hold_extra 0
 
 # Flavour swaps on the extraction. The kit draws a cell's flavours on one footprint with the same
 # pins, so a swap needs no route and leaves the extraction as it is. The nets that the route
