@@ -724,12 +724,19 @@ These figures rest on models that are known to be approximate:
   the typical view, 240 ps derated. Every path to or from an SRAM pin, at
   either level and either corner, is therefore an estimate.
 * **The top's timing through the partition.** The top's sign-off times the
-  partitions through their Liberty views from run P10's routed database. The
-  views carry no derate of their own, and their input setup and hold checks
-  are single numbers taken at zero input slew. On ``mc3_rd_tag[1]`` into
-  ``u_part3`` the top's sign-off reads hold +17.6 ps where flat timing reads
-  +8.2 ps (design review E-2). Flat timing of both netlists is the check of
-  these paths.
+  partitions through their Liberty views from the partition's routed
+  database. ``write_timing_model`` leaves the constraints' 5% derates out of
+  every arc (a view written without them is the same file), and the input
+  setup and hold checks are single numbers taken at zero input slew. The
+  top's derates reach the clock-to-output arcs but not the checks, so the
+  top reads hold at a partition input better than flat timing does by about
+  5% of the clock and data paths inside the partition: 4.4 to 11.8 ps
+  (median 10.5 ps) over the 1,116 controller inputs in run T17 with P13.
+  The top's ECO stage therefore repairs hold at the partitions' inputs with
+  12 ps more uncertainty than the constraints give. Flat timing of both
+  netlists is the check of these paths. The top's own views are written the
+  same way, so a chip-level check through them reads hold at the block's
+  inputs better by the same kind of margin; that gap was not measured.
 * **Hold at the block's outputs.** The Liberty views of the partition and of
   the top's own hand-off are written by OpenSTA's ``write_timing_model``,
   one corner per session, and carry one arc from the clock to each output,

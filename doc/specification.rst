@@ -565,8 +565,16 @@ The view also reads hold at the partition's inputs better than the
 partition's netlist does in place. In run T17 with P13 at the fast corner,
 flat timing read the 1,116 controller inputs of the four partitions 4.4 to
 11.8 ps worse than the view (median 10.5 ps), and 104 of them missed hold
-by up to 5.88 ps while the view passed them. The cause was not found. For
-the ECO stage's hold repair the partitions' clock pins therefore get 12 ps
+by up to 5.88 ps while the view passed them. OpenROAD's
+``write_timing_model`` leaves the constraints' derates out of the arcs: a
+fast view of P13 written from constraints without their
+``set_timing_derate`` lines came out the same, byte for byte, as the
+hand-off view. The hold arc at an input is the clock's path inside the
+partition less the data's, and flat timing derates the first by 1.05 and
+the second by 0.95. For ``mc_rd_data[17]`` of ``u_part3``, 163.8 ps of
+clock and 53.7 ps of data inside the partition give an arc of 104.8 ps
+without the derates, against the view's 105.2 ps and flat timing's
+115.4 ps. For the ECO stage's hold repair the partitions' clock pins therefore get 12 ps
 more hold uncertainty than the constraints give; sign-off keeps the
 constraints as they are, and flat timing checks the result.
 
