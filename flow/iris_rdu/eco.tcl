@@ -78,7 +78,8 @@ set masters_before [cell_masters]
 remove_fillers
 global_route -start_incremental
 
-# The clock tree stays as the detailed route left it. Run T15's ECO split three leaf nets of the
+# The clock tree stays as the detailed route left it, but for the leaf drivers that
+# flow/iris_rdu/clock_leaf_slew.tcl sizes up. Run T15's ECO split three leaf nets of the
 # return crossbar and padded 124 leaves, all estimated from placement, and after their route one
 # leaf came out 95 ps later than before and the register skew grew from 65.1 to 112.6 ps.
 # Nets that the stage changes are estimated from placement, every other net keeps its extraction
@@ -86,6 +87,30 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build/routed.spef
 }
+
+# Clock leaf drivers one size up, from their register clock pins' slew at the typical corner
+set insts_by_name {}
+foreach inst [[block] getInsts] {
+  dict set insts_by_name [string map {\\ {}} [$inst getName]] $inst
+}
+set leaves 0
+set leaf_list [open $build/eco_clock_leaves.csv]
+foreach line [split [read $leaf_list] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lassign [split $line ,] name old new pin slew
+  if {![dict exists $insts_by_name $name]} {
+    error "ECO: no clock leaf driver $name"
+  }
+  set inst [dict get $insts_by_name $name]
+  if {[[$inst getMaster] getName] ne $old} {
+    error "ECO: clock leaf driver $name is a [[$inst getMaster] getName], not a $old"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $new]
+  lappend eco_log [list clock_leaf $name $old $new $slew]
+  incr leaves
+}
+close $leaf_list
+report_swap_slacks "ECO clock leaves, $leaves drivers one size up"
 
 # Slew and capacitance
 repair_electrical 0

@@ -117,15 +117,18 @@ route-top: grt-top
 	$(top_stage) $(top)/routed.odb $(top)/grt.odb flow/common/detail_route.tcl $(top_late_tcl) -- \
 	  env LEVEL=iris_rdu $(top_route_openroad) -log $(top)/route.log flow/common/detail_route.tcl
 
-# One ECO stage on the routed database: repair, swaps and sizing, a route of the changed nets,
-# and the flavour swaps chosen on its extraction put into the database saved before it
+# One ECO stage on the routed database: clock leaf drivers sized for their slew at the typical
+# corner, repair, swaps and sizing, a route of the changed nets, and the flavour swaps chosen on
+# its extraction put into the database saved before it
 eco-top: route-top
 	$(top_stage) $(top)/routed.spef $(top)/routed.odb flow/common/extract.tcl $(top_late_tcl) -- \
 	  env LEVEL=iris_rdu $(top_openroad) -log $(top)/extract.log flow/common/extract.tcl
-	$(top_stage) $(top)/final.odb $(top)/routed.odb $(top)/routed.spef flow/iris_rdu/eco.tcl flow/iris_rdu/closure.tcl \
+	$(top_stage) $(top)/final.odb $(top)/routed.odb $(top)/routed.spef flow/iris_rdu/clock_leaf_slew.tcl \
+	  flow/iris_rdu/eco.tcl flow/iris_rdu/closure.tcl \
 	  flow/iris_rdu/eco_swaps.tcl flow/common/eco_route.tcl flow/iris_rdu/clock_trim.tcl flow/iris_rdu/clock_trunk.tcl \
 	  flow/common/clock.tcl $(top_late_tcl) -- \
-	  env LEVEL=iris_rdu sh -c '$(top_route_openroad) -log $(top)/eco.log flow/iris_rdu/eco.tcl \
+	  env LEVEL=iris_rdu sh -c '$(top_openroad) -log $(top)/clock_leaf_slew.log flow/iris_rdu/clock_leaf_slew.tcl \
+	    && $(top_route_openroad) -log $(top)/eco.log flow/iris_rdu/eco.tcl \
 	    && $(top_openroad) -log $(top)/eco_swaps.log flow/iris_rdu/eco_swaps.tcl'
 
 outputs-top: eco-top
