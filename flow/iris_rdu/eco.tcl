@@ -88,30 +88,6 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/routed.spef
 }
 
-# Clock leaf drivers one size up, from their register clock pins' slew at the typical corner
-set insts_by_name {}
-foreach inst [[block] getInsts] {
-  dict set insts_by_name [string map {\\ {}} [$inst getName]] $inst
-}
-set leaves 0
-set leaf_list [open $build/eco_clock_leaves.csv]
-foreach line [split [read $leaf_list] \n] {
-  if {$line eq "" || [string index $line 0] eq "#"} continue
-  lassign [split $line ,] name old new pin slew
-  if {![dict exists $insts_by_name $name]} {
-    error "ECO: no clock leaf driver $name"
-  }
-  set inst [dict get $insts_by_name $name]
-  if {[[$inst getMaster] getName] ne $old} {
-    error "ECO: clock leaf driver $name is a [[$inst getMaster] getName], not a $old"
-  }
-  $inst swapMaster [[ord::get_db] findMaster $new]
-  lappend eco_log [list clock_leaf $name $old $new $slew]
-  incr leaves
-}
-close $leaf_list
-report_swap_slacks "ECO clock leaves, $leaves drivers one size up"
-
 # Slew and capacitance
 repair_electrical 0
 
@@ -201,6 +177,33 @@ foreach inst [[block] getInsts] {
   }
 }
 report_swap_slacks "ECO hold, $hold_added buffers"
+
+# Clock leaf drivers one size up, from their register clock pins' slew at the typical corner.
+# This is a swap of the database's master, so it comes after the resizer's last repair, which
+# would stop with EST-0104 (inconsistent parasitics) after it; the swaps and the sizing below
+# see it.
+set insts_by_name {}
+foreach inst [[block] getInsts] {
+  dict set insts_by_name [string map {\\ {}} [$inst getName]] $inst
+}
+set leaves 0
+set leaf_list [open $build/eco_clock_leaves.csv]
+foreach line [split [read $leaf_list] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lassign [split $line ,] name old new pin slew
+  if {![dict exists $insts_by_name $name]} {
+    error "ECO: no clock leaf driver $name"
+  }
+  set inst [dict get $insts_by_name $name]
+  if {[[$inst getMaster] getName] ne $old} {
+    error "ECO: clock leaf driver $name is a [[$inst getMaster] getName], not a $old"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $new]
+  lappend eco_log [list clock_leaf $name $old $new $slew]
+  incr leaves
+}
+close $leaf_list
+report_swap_slacks "ECO clock leaves, $leaves drivers one size up"
 
 # Setup: every cell on a failing path to a faster flavour, while the share allows; clock gates
 # whose enable still misses
