@@ -341,6 +341,65 @@ worst hold is +3.42 ps, as alone. Release 1.0 (T13 with P11) held +2.76 ps
 here, with its partition pins within 8.6 ps. Sign-off's slack check, which
 times the partitions through their views, passed.
 
+Top T18: the ECO stage again on T17's route
+-------------------------------------------
+
+Both of T17's misses were mended in the top's ECO stage (commit 13385f9),
+which ran again on T17's routed database and extraction; no stage before it
+changed, so the stamps kept T17's route.
+
+* **The slew pin.** The stage split only load pins over the slew limit, and
+  a partition's view sets no slew limit on its pins, so ``_33357_`` (its
+  only load ``u_part3``'s ``req_slot[0]``, 203 um away) was never split.
+  A driver over the limit whose net has one load and no port now counts as
+  that load.
+* **The flat hold miss.** Sign-off's slack check and the ECO stage time the
+  partitions through their views, and flat timing read the partitions'
+  inputs worse. At the fast corner, against T17's hand-off view, flat timing
+  read the 1,116 controller inputs of the four partitions 4.4 to 11.8 ps
+  worse (median 10.5 ps); ``u_part3``'s ``mc_rd_data[17]`` read +4.37 ps in
+  the view and -5.88 ps flat. ``write_timing_model`` leaves the
+  constraints' derates out of the arcs: a fast view of P13 written from
+  constraints without their ``set_timing_derate`` lines was the same file,
+  byte for byte, as the hand-off view. On that input, 163.8 ps of clock and
+  53.7 ps of data inside the partition give an arc of 104.8 ps without the
+  derates, against the view's 105.2 ps and flat timing's 115.4 ps. The
+  ECO stage's hold repair now gives the partitions' clock pins 12 ps more
+  hold uncertainty than the constraints; 284 partition inputs read under
+  15 ps in the view before it, and their setup slack at slow was 362 ps or
+  more.
+
+The stage added 46 slew buffers (T17: 40), ``_33357_``'s among them, and 390
+hold buffers (T17: 52) for 408 endpoints, and routed 1,132 changed nets
+(2,948 markers after the first iteration, then 246, 138, 4 and none). On its
+extraction::
+
+  Swap ECO after route: setup WNS 6.2 ps, hold WNS 2.8 ps, 3 slew misses
+  ECO after route: partition inputs, hold WNS 15.9 ps, and 3.9 ps with 12 ps more uncertainty
+  Swap ECO after route, slew drivers: setup WNS 6.2 ps, hold WNS 2.8 ps, 0 slew misses
+  Swap ECO after route hold swap 0, 1 cells to RVT: setup WNS 6.2 ps, hold WNS 3.2 ps, 0 slew misses
+  ECO: 68 swaps, SLVT share of the top's cells 5.01%
+
+Flat timing on the stage's own netlist and extraction with P13's sign-off
+netlist and extraction (``scripts/flat_timing.sh --top-netlist
+build/iris_rdu/final.v --top-spef build/iris_rdu/final.spef --no-alone``):
+slow setup +6.87 ps and hold +17.43 ps, fast setup +169.09 ps and hold
++3.16 ps. The SLVT share (4.89% of the top's own cells, 13.68% assembled),
+channels and four-state checks passed.
+
+T18's clock report at the typical corner read one register clock pin over
+the specification's 60 ps clock slew limit: 63.2 ps at the return
+crossbar's ``out_data[167]`` of partition 2, 65 um from its ``BUFx8`` leaf,
+which drives four registers across 110 um and a load inverter that the tree
+builder added. The same figure comes from T17's routed database, before
+either ECO stage, so T17 had it too; T17's sign-off had not reached
+``clocks``. A ``BUFx12f`` on the same wires read 53.6 ps. T18's
+``signoff run --release`` was stopped after nine checks had passed (lock,
+size, design, structure, equiv, bench 16 of 16, coverage, rtl, crossings),
+since ``clocks`` would fail, and the stage ran again as T19.
+
+T18 is not signed off and has no verdict.
+
 Stage times
 -----------
 
