@@ -246,6 +246,32 @@ proc sizable {inst} {
   return 1
 }
 
+# The point (x, y) if it lies off every macro and partition; else the point moved straight out
+# of the one that holds it, across that one's nearest edge, to margin beyond it, provided that
+# it is then off every block and inside the core; else "". Database units.
+proc point_off_blocks {x y margin} {
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+    set moves [list \
+      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $margin}] $y] \
+      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $margin}] $y] \
+      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $margin}]] \
+      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $margin}]]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance new_x new_y
+    set core [[block] getCoreArea]
+    if {$new_x < [$core xMin] || $new_x > [$core xMax] || $new_y < [$core yMin] || $new_y > [$core yMax]} {
+      return ""
+    }
+    if {[inside_block $new_x $new_y]} {
+      return ""
+    }
+    return [list $new_x $new_y]
+  }
+  return [list $x $y]
+}
+
 proc inside_block {x y} {
   foreach inst [[block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue

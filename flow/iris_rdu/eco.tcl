@@ -11,6 +11,8 @@ source [file dirname [info script]]/closure.tcl
 # Settings
 # A load over the slew limit further than this from its driver gets a buffer on the wire
 set eco_slew_split_um 40
+# and lies this far off any macro or partition
+set eco_slew_block_margin_um 2
 set eco_slew_buffer BUFx4_ASAP7_75t_R
 set eco_slew_clock_buffer BUFx12f_ASAP7_75t_L
 set eco_hold_margin_ps 3
@@ -121,11 +123,17 @@ foreach name [slew_violators] {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set distance [expr {(abs($dx - $lx) + abs($dy - $ly)) / double($dbu)}]
   if {$distance < $eco_slew_split_um} continue
+  # A point on a macro or partition moves straight out of it, across its nearest edge. In run
+  # T19 the line from an inverter to a partition pin ran along the partitions' top edges, the
+  # first point off a block was in the channel next to the load, 158 um from the driver, and
+  # the driver's pin ended 99 ps over the limit.
   set placed 0
   foreach fraction {0.5 0.4 0.6 0.3 0.7 0.2 0.8} {
-    set x [expr {($dx + $fraction * ($lx - $dx)) / $dbu}]
-    set y [expr {($dy + $fraction * ($ly - $dy)) / $dbu}]
-    if {![inside_block [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]} {
+    set point [point_off_blocks [expr {round($dx + $fraction * ($lx - $dx))}] \
+      [expr {round($dy + $fraction * ($ly - $dy))}] [expr {round($eco_slew_block_margin_um * $dbu)}]]
+    if {$point ne ""} {
+      set x [expr {[lindex $point 0] / double($dbu)}]
+      set y [expr {[lindex $point 1] / double($dbu)}]
       set placed 1
       break
     }
