@@ -400,6 +400,46 @@ since ``clocks`` would fail, and the stage ran again as T19.
 
 T18 is not signed off and has no verdict.
 
+Top T19: clock leaves sized for their slew
+------------------------------------------
+
+The ECO stage got a first step, ``flow/iris_rdu/clock_leaf_slew.tcl``
+(commits 26e90b6 and 494a53e): one session at the typical corner on the
+routed database lists the leaf driver of every register clock pin over
+56 ps with its next size, and the stage swaps them after its hold repair.
+The first run swapped them ahead of the slew repair, and ``repair_design``
+then stopped at once with EST-0104 (inconsistent parasitics). On T17's route
+two ``BUFx8`` leaves of the return crossbar's partition input registers
+went to ``BUFx12f`` (worst pins 63.2 and 56.1 ps).
+
+The stage added the same 46 slew and 390 hold buffers as T18's. The larger
+leaves took hold from +3.0 to +0.3 ps, and two cells to RVT brought it back
+to +3.0 ps. It routed 1,144 changed nets (3,017 markers after the first
+iteration, then 222, 141, 2 and none). On its extraction::
+
+  Swap ECO after route: setup WNS 7.5 ps, hold WNS 3.0 ps, 4 slew misses
+  ECO after route: partition inputs, hold WNS 16.3 ps, and 4.3 ps with 12 ps more uncertainty
+  Swap ECO after route, slew drivers: setup WNS 7.5 ps, hold WNS 3.0 ps, 1 slew misses
+  ECO: 70 swaps, SLVT share of the top's cells 5.01%
+
+The clock report read no register clock pin over 60 ps at typical (worst
+55.0 ps), register skew 46.0 ps at slow and 38.5 ps at fast, and 1,937 hold
+buffers. The slew miss left is the input of a slew buffer that the stage
+had put in: ``_32184_`` (an ``INVx2``, SLVT after its swap) drives one pin
+of ``u_part3`` 197.5 um away, and the straight line between them runs along
+the partitions' top edges, so the first point off a block was in the channel
+beside ``u_part3``, 158 um from the driver. The buffer's input read 418.9 ps
+against 320 ps after the driver's swap. In T18 the same buffer's input read
+367.7 ps before its driver's swap and passed after it; the routes of the
+two runs differ. A point on a block now moves straight out across the
+block's nearest edge, to 2 um beyond it (commit af99bb1), and the stage ran
+again as T20.
+
+``signoff run signoff/iris_rdu.toml --only electrical,clocks,routing,sdc,constrained,exceptions,ir,levels,goals,record -j 3``
+on T19, beside T20's ECO stage, failed ``electrical`` on that pin at every
+corner (418.9 ps at slow, 371.7 ps at typical, 349.8 ps at fast, against
+320 ps) and was stopped there; T19 has no verdict.
+
 Stage times
 -----------
 

@@ -398,6 +398,30 @@ area, macros left out. Cell counts are from synthesis
      - 0 router markers in the route (76.7 min on 12 threads) and in the ECO's changed-net route (456 nets); drc and lvs pass
      -
      - :doc:`link_mend_build`; register skew 43.3 / 35.1 ps after the tree, 46.0 / 38.4 ps final (slow / fast)
+   * - T18
+     - iris_rdu
+     - 13385f9 (ECO stage on T17's route: a slew driver with one load split, partition inputs repaired with 12 ps more hold uncertainty)
+     - ECO stage, hand-off; ``signoff run --release`` stopped after nine checks had passed, since its clock slew pin would fail ``clocks``
+     - 390 ECO hold buffers, 1,937 in all (clock report)
+     - +6.2 (functional, ECO's extraction)
+     -
+     - +3.2 (functional, ECO's extraction); flat timing on the ECO's extraction: fast +3.16
+     - 0
+     - 0 router markers in the ECO's changed-net route (1,132 nets)
+     - 6,763.2 (standard cells from the final database, fill, decap and taps left out)
+     - :doc:`link_mend_build`; one register clock pin at 63.2 ps against 60 ps at typical (also in T17's routed database)
+   * - T19
+     - iris_rdu
+     - 494a53e (T18's stage with clock leaf drivers sized for their slew at typical)
+     - ECO stage, hand-off; ``signoff run --only`` failed ``electrical`` on one pin and was stopped
+     - 390 ECO hold buffers, 1,937 in all (clock report)
+     - +7.5 (functional, ECO's extraction)
+     -
+     - +3.0 (functional, ECO's extraction)
+     - 0
+     - 0 router markers in the ECO's changed-net route (1,144 nets)
+     -
+     - :doc:`link_mend_build`; a slew buffer's input at 418.9 ps against 320 ps (the buffer 158 um from its driver)
 
 Continuous integration
 ----------------------
