@@ -10,12 +10,13 @@ give what the chip team needs beyond *Interface*.
 
 Every figure names the run that made it (*Runs*). Runs P13 and T17 are the
 build of the current design, with the link error mend, from an empty build
-folder (*Build of the link error mend: runs P13 and T17*): P13 is the
-signed-off and released partition, and T17 is the top's final database, which
-reads P13's hand-off views. Runs P11 and T13 are release 1.0, the clean build
-of the RTL before the mend (*Clean build: runs P11 and T13*). Figures in these
-notes that name P11 or T13 were not measured again on P13 and T17, whose
-floorplan, grid and flow are the same.
+folder, and run T20 is the top's ECO stage run again on T17's routed
+database (*Build of the link error mend: runs P13 and T17 to T20*): P13 is
+the signed-off and released partition, and T20 is the top's final database,
+which reads P13's hand-off views. Runs P11 and T13 are release 1.0, the clean
+build of the RTL before the mend (*Clean build: runs P11 and T13*). Figures in
+these notes that name P11 or T13 were not measured again on P13 and T20,
+whose floorplan, grid and flow are the same but for the top's ECO stage.
 
 Hand-off views
 --------------
@@ -651,30 +652,28 @@ same build in ``SIGNOFF PASS`` (29 passed, lock included), with setup
 +19.4 ps and hold +3.4 ps in every mode and corner, a clean route, DRC and
 LVS.
 
-The top of the current design is not signed off. On run T17, ``make
-signoff``'s ``signoff run signoff/iris_rdu.toml`` had passed 20 checks,
-among them slack (setup and hold in both modes at every corner), drc, lvs,
-gatesim and power, and failed ``electrical`` on one pin over the slew limit
-(``_33357_/Y``, 333.8 ps against 320 ps at the slow corner), when these
-notes were written; its remaining checks had not reported. The project's
-flat timing misses hold at the fast corner (below). Both misses stand in
-``signoff/pending``. Release 1.0 (runs P11 and T13, commit 0a7c3bf) is the
-last top that was signed off and released (``SIGNOFF PASS``, 30 checks with
-``--release``), and it has the link error fault that the current design
-mends.
+The top of the current design is not yet signed off. On run T20,
+``signoff run signoff/iris_rdu.toml --release`` had passed 26 checks and
+failed none when these notes were written, among them slack (setup and hold
+in both modes at every corner), electrical, clocks, drc, lvs, ir, power,
+gatesim, sdc, constrained and exceptions; ``routing``, ``levels``, ``goals``
+and ``record`` had not reported. ``signoff/pending`` is empty. Release 1.0
+(runs P11 and T13, commit 0a7c3bf) is the last top that was signed off and
+released (``SIGNOFF PASS``, 30 checks with ``--release``), and it has the link
+error fault that the current design mends.
 
 Besides ``signoff``, the project runs its own checks, each with a failing case
 of its own (``make signoff`` runs them all after the two sign-off runs).
-The SRAM power and the assembled IR map read the top's sign-off results, so
-they were not run on T17; their results below are release 1.0's (T13 with
-P11).
+The SRAM power and the assembled IR map read the top's sign-off report, which
+T20's run had not written, so they were not run on T20; their results below
+are release 1.0's (T13 with P11).
 
 .. list-table:: Project checks
    :header-rows: 1
 
    * - Check
      - Target
-     - Result (T17 with P13)
+     - Result (T20 with P13)
    * - four-state simulation
      - no control output unknown after reset
      - pass, 17 partition and 50 top outputs
@@ -683,21 +682,20 @@ P11).
      - pass on the final netlists, partition (8 chains) and top (9 chains)
    * - flat timing of the assembled block
      - slack not negative at both corners
-     - miss: slow setup +6.83 ps and hold +17.94 ps; fast setup +168.90 ps
-       and hold -5.88 ps (104 endpoints from ``mc3_rd_*`` and ``mc1_rd_data``
-       into ``u_part3`` and ``u_part1``)
+     - pass: slow setup +6.51 ps and hold +17.94 ps; fast setup +168.43 ps
+       and hold +3.03 ps
    * - SLVT share
      - at most 28% of cells
-     - partition 16.11%, top's own 4.94%, assembled 13.70%
+     - partition 16.11%, top's own 4.88%, assembled 13.68%
    * - channel width
      - at most 10 um
      - 9.936 um
    * - SRAM power of the power run
      - 7 mW per partition, 16 mW in the top
-     - not run on T17 (T13 with P11: 7.0 mW, 16.0 mW)
+     - not run on T20 (T13 with P11: 7.0 mW, 16.0 mW)
    * - assembled IR map
      - at most 3% per rail at 1.25 times virus power
-     - not run on T17 (T13 with P11: 1.45% VDD, 1.51% VSS)
+     - not run on T20 (T13 with P11: 1.45% VDD, 1.51% VSS)
    * - floorplan and scan targets (CI)
      - utilization, keep-outs, pin sides, macro orientation, chains, routing
        layers

@@ -1,5 +1,5 @@
-Build of the link error mend: runs P13 and T17
-==============================================
+Build of the link error mend: runs P13 and T17 to T20
+=====================================================
 
 A link error between the two beats of a burst could send a client a beat
 that the controller never sent for its line. The mend changes the
@@ -439,6 +439,87 @@ again as T20.
 on T19, beside T20's ECO stage, failed ``electrical`` on that pin at every
 corner (418.9 ps at slow, 371.7 ps at typical, 349.8 ps at fast, against
 320 ps) and was stopped there; T19 has no verdict.
+
+Top T20: the ECO stage that signs off
+-------------------------------------
+
+T20 is the ECO stage of commit af99bb1 on T17's routed database, run in a
+copy of the build folder (T19's stayed for its sign-off). It took 40.4 min
+at a peak of 28.4 GB. It added 46 slew buffers and 33 repair buffers,
+inserted 390 hold buffers for 408 endpoints, and swapped the same two clock
+leaves to ``BUFx12f``. The split of ``_32184_``'s net now stands at
+(409.4, 115.8) um, 2 um above the partitions' top edge and halfway to its
+load. The stage routed 1,144 changed nets (3,102 markers after the first
+iteration, then 207, 133, 3 and none), and on its extraction::
+
+  Swap ECO after route: setup WNS 6.4 ps, hold WNS 3.0 ps, 1 slew misses
+  ECO after route: partition inputs, hold WNS 16.3 ps, and 4.3 ps with 12 ps more uncertainty
+  Swap ECO after route, slew drivers: setup WNS 6.4 ps, hold WNS 3.0 ps, 0 slew misses
+  ECO: 67 swaps, SLVT share of the top's cells 5.00%
+
+From its clock reports (``build/iris_rdu/reports/clock_final_*.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slow
+     - fast
+   * - register latency, mean
+     - 559.0 ps
+     - 347.6 ps
+   * - register skew (goal 50 ps)
+     - 46.1 ps
+     - 38.6 ps
+   * - registers more than 25 ps from the mean
+     - 0
+     - 0
+   * - partition pins against target (goal 15 ps)
+     - +11.0 to +31.6 ps (``u_part1`` to ``u_part3`` miss)
+     - +10.9 to +26.2 ps (``u_part1`` to ``u_part3`` miss)
+   * - hold buffers (goal 2,800)
+     - 1,937
+     -
+
+At the typical corner no register clock pin is over 60 ps; the worst is
+54.8 ps, at the crossbar's ``skid_data[228]`` of partition 0, behind one of
+the two larger leaves.
+
+Flat timing on the stage's own netlist and extraction, with P13's sign-off
+netlist and extraction (``scripts/flat_timing.sh --top-netlist
+build/iris_rdu/final.v --top-spef build/iris_rdu/final.spef --no-alone``),
+before the sign-off: slow setup +6.51 ps and hold +17.94 ps, fast setup
++168.43 ps and hold +3.03 ps.
+
+The project's checks on T20 with P13, beside its sign-off: SLVT share
+(partition 16.11%, top's own 4.88%, assembled 13.68%), channels (9.936 um),
+four-state and scan shift passed, and flat timing on sign-off's extraction
+passed with the same figures as above (fast hold +3.03 ps). The SRAM-power
+and IR-map checks read the top's sign-off report, which the run writes at
+its end; started before it, they stopped on the missing file, and they were
+not run again.
+
+T20's sign-off
+--------------
+
+``signoff run signoff/iris_rdu.toml --release -j 12`` on T20's build, from a
+checkout of commit 030412f (``signoff/pending`` empty: sign-off fails a row
+under which nothing fails, which a trial with ``--only size`` showed), started
+at 04:18. A first start at 04:07, at commit af99bb1 with T17's rows still in
+``signoff/pending``, was stopped after nine checks, since those rows would
+have failed ``electrical`` once its pins passed. At 06:05, 107 minutes in,
+it had passed 26 checks and failed none::
+
+  PASS  lock, size, design, structure, equiv, bench (16 of 16), rtl,
+        coverage, gatesim (24 of 24), mutants, placement, crossings, grid,
+        power, lvs (7 of 7), macros, ir, parasitics, electrical (13 of 13),
+        corners, slack (39 of 39), drc (3 of 3), exceptions, clocks
+        (16 of 16), constrained (19 of 19), sdc (21 of 21)
+
+``routing`` (its tiles, on 4 threads each), ``levels``, ``goals`` and
+``record`` were still running, and the session's end stops the run. So T20
+has no verdict, and its cell area, power and IR figures, which the run writes
+at its end, were not read.
 
 Stage times
 -----------
