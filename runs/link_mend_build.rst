@@ -516,8 +516,13 @@ it had passed 26 checks and failed none::
         corners, slack (39 of 39), drc (3 of 3), exceptions, clocks
         (16 of 16), constrained (19 of 19), sdc (21 of 21)
 
-``routing`` (its tiles, on 4 threads each), ``levels``, ``goals`` and
-``record`` were still running, and the session's end stops the run. So T20
+``routing``, ``levels``, ``goals`` and ``record`` were still running, and
+the session's end stops the run. ``routing`` was then checking two tiles
+again in smaller parts (the router's checker had found 31, 43 and 5 markers
+in three parts of one tile and 7 in a part of the other, end-of-line
+keep-out, corner spacing, metal spacing and minimum width on M2 and M3);
+whether any of them stands after the check's own filtering of tile-edge
+markers was not seen. So T20
 has no verdict, and its cell area, power and IR figures, which the run writes
 at its end, were not read.
 

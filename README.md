@@ -58,7 +58,7 @@ Done for the link error mend ([Build of the link error mend](runs/link_mend_buil
 - the top's ECO stage mended for T17's misses and run again on T17's routed database (T18 to T20): a slew driver with one load is split like its load, a split's point that falls on a partition moves out of it, the partitions' inputs are repaired with 12 ps more hold uncertainty, and clock leaves whose register pins read over 56 ps at typical are sized up; flat timing passes on T20 (fast hold +3.03 ps), and signoff/pending is empty.
 
 Open, and the next work:
-- the top's sign-off: T20's `signoff run --release` had passed 26 checks and failed none when this was written, with `routing`, `levels`, `goals` and `record` still running; the session's end stops it, so T20 has no verdict, and the SRAM-power and IR-map checks, which read its report, were not run on T20. The next work is that run again on T20's build (about 110 minutes at 12 threads, `drc` and the routing tiles most of it), then those two checks. Release 1.0 stands for the top until then, with the link error fault that the mend removes;
+- the top's sign-off: T20's `signoff run --release` had passed 26 checks and failed none when this was written, with `routing`, `levels`, `goals` and `record` still running (`routing` was checking again, in smaller parts, two tiles in which the router's checker had found markers on M2 and M3); the session's end stops it, so T20 has no verdict, and the SRAM-power and IR-map checks, which read its report, were not run on T20. The next work is that run again on T20's build (about 110 minutes at 12 threads, `drc` and the routing tiles most of it), then those two checks. Release 1.0 stands for the top until then, with the link error fault that the mend removes;
 - the 6-hour goal for one unattended `make -j2 signoff` is not met as stated: the build of P13 and T17 was stopped once, 9 minutes in, to take in the fan-out mend; the top's hand-off came 4 h 32 min after the first start, the top then needed three more ECO stages (T18 to T20, 40 to 45 minutes each), and its sign-off runs for over 107 minutes at 12 threads;
 - register skew after the detailed route: met in T20 (46.1 ps slow, 38.6 ps fast), but the partitions' clock pins end 21.3 to 31.6 ps late at slow against 15 ps (`u_part1` to `u_part3`), because T17's route moved the top's registers 13.4 ps earlier and left the partition feeds;
 - the partition's Liberty views (and the top's) carry no derate: `write_timing_model` leaves `set_timing_derate` out, so the top reads hold at a partition input about 10 ps better than flat timing (4.4 to 11.8 ps over the 1,116 controller inputs of T17). The top's ECO stage repairs those inputs with a fixed 12 ps more hold uncertainty, taken from T17's measurement, and flat timing checks the result; the views themselves were not mended, and a chip-level check through the top's views has the same kind of gap at the block's inputs (*Integration notes*, Estimates);
