@@ -652,21 +652,18 @@ same build in ``SIGNOFF PASS`` (29 passed, lock included), with setup
 +19.4 ps and hold +3.4 ps in every mode and corner, a clean route, DRC and
 LVS.
 
-The top of the current design is not yet signed off. On run T20,
-``signoff run signoff/iris_rdu.toml --release`` had passed 26 checks and
-failed none when these notes were written, among them slack (setup and hold
-in both modes at every corner), electrical, clocks, drc, lvs, ir, power,
-gatesim, sdc, constrained and exceptions; ``routing``, ``levels``, ``goals``
-and ``record`` had not reported. ``signoff/pending`` is empty. Release 1.0
-(runs P11 and T13, commit 0a7c3bf) is the last top that was signed off and
-released (``SIGNOFF PASS``, 30 checks with ``--release``), and it has the link
+The top of the current design is signed off. On run T20, ``signoff run
+signoff/iris_rdu.toml --release`` at commit 030412f ended in ``SIGNOFF PASS``
+(30 checks passed, lock included), with setup +6.5 ps and hold +3.0 ps in
+every mode and corner, a clean route, DRC and LVS, 132.97 mW and an IR drop
+of 7.61 mV (1.09%). ``signoff/pending`` is empty. Release 1.0 (runs P11 and
+T13, commit 0a7c3bf) is the previous signed-off top, and it has the link
 error fault that the current design mends.
 
 Besides ``signoff``, the project runs its own checks, each with a failing case
 of its own (``make signoff`` runs them all after the two sign-off runs).
-The SRAM power and the assembled IR map read the top's sign-off report, which
-T20's run had not written, so they were not run on T20; their results below
-are release 1.0's (T13 with P11).
+The SRAM power and the assembled IR map read the top's sign-off report, and
+were run on T20's once its run had ended.
 
 .. list-table:: Project checks
    :header-rows: 1
@@ -692,10 +689,10 @@ are release 1.0's (T13 with P11).
      - 9.936 um
    * - SRAM power of the power run
      - 7 mW per partition, 16 mW in the top
-     - not run on T20 (T13 with P11: 7.0 mW, 16.0 mW)
+     - pass, 7.0 mW and 16.0 mW
    * - assembled IR map
      - at most 3% per rail at 1.25 times virus power
-     - not run on T20 (T13 with P11: 1.45% VDD, 1.51% VSS)
+     - pass, 1.247% VDD, 1.300% VSS
    * - floorplan and scan targets (CI)
      - utilization, keep-outs, pin sides, macro orientation, chains, routing
        layers

@@ -496,35 +496,45 @@ The project's checks on T20 with P13, beside its sign-off: SLVT share
 four-state and scan shift passed, and flat timing on sign-off's extraction
 passed with the same figures as above (fast hold +3.03 ps). The SRAM-power
 and IR-map checks read the top's sign-off report, which the run writes at
-its end; started before it, they stopped on the missing file, and they were
-not run again.
+its end; started before it, they stopped on the missing file, and they
+passed when run again after it (below).
 
 T20's sign-off
 --------------
 
 ``signoff run signoff/iris_rdu.toml --release -j 12`` on T20's build, from a
-checkout of commit 030412f (``signoff/pending`` empty: sign-off fails a row
-under which nothing fails, which a trial with ``--only size`` showed), started
-at 04:18. A first start at 04:07, at commit af99bb1 with T17's rows still in
-``signoff/pending``, was stopped after nine checks, since those rows would
-have failed ``electrical`` once its pins passed. At 06:05, 107 minutes in,
-it had passed 26 checks and failed none::
+checkout of commit 030412f, ran from 04:18 to 06:11 (113 minutes) and gave
+``SIGNOFF PASS iris_rdu: 30 passed; not applicable: frozen, antenna,
+rebuilt, faults`` (``runs/release_t20_iris_rdu.txt``). ``signoff/pending``
+is empty there: sign-off fails a row under which nothing fails, as a trial
+with ``--only size`` in a scratch checkout showed, and a first start at 04:07
+with T17's rows still listed was stopped after nine checks. Its figures:
 
-  PASS  lock, size, design, structure, equiv, bench (16 of 16), rtl,
-        coverage, gatesim (24 of 24), mutants, placement, crossings, grid,
-        power, lvs (7 of 7), macros, ir, parasitics, electrical (13 of 13),
-        corners, slack (39 of 39), drc (3 of 3), exceptions, clocks
-        (16 of 16), constrained (19 of 19), sdc (21 of 21)
+.. list-table::
+   :header-rows: 1
 
-``routing``, ``levels``, ``goals`` and ``record`` were still running, and
-the session's end stops the run. ``routing`` was then checking two tiles
-again in smaller parts (the router's checker had found 31, 43 and 5 markers
-in three parts of one tile and 7 in a part of the other, end-of-line
-keep-out, corner spacing, metal spacing and minimum width on M2 and M3);
-whether any of them stands after the check's own filtering of tile-edge
-markers was not seen. So T20
-has no verdict, and its cell area, power and IR figures, which the run writes
-at its end, were not read.
+   * - Figure
+     - T20
+   * - setup slack, slow (functional)
+     - +6.5 ps
+   * - hold slack, fast
+     - +3.0 ps
+   * - cell area
+     - 6,763.4 um2
+   * - wire length
+     - 630,230 um
+   * - power at virus activity (TT)
+     - 132.97 mW
+   * - static IR drop
+     - 7.61 mV (1.09%)
+   * - register skew, clock slew (sign-off figures)
+     - 46.1 ps, 54.8 ps
+   * - port skew
+     - 17.8 ps
+
+After it, the SRAM-power check passed (7.0 mW in each partition, 16.0 mW in
+the top) and the assembled IR map at 1.25 times virus power passed (VDD
+8.73 mV, 1.247%; VSS 9.10 mV, 1.300%; at most 3%).
 
 Stage times
 -----------

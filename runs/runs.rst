@@ -425,14 +425,14 @@ area, macros left out. Cell counts are from synthesis
    * - T20
      - iris_rdu
      - af99bb1 (T19's stage with a split's point moved off the partitions); sign-off at 030412f
-     - ECO stage, hand-off; ``signoff run --release``: 26 checks passed and 4 still running when read, none failed
+     - ECO stage, hand-off, ``signoff run --release``: ``SIGNOFF PASS``, 30 passed, lock included
      - 390 ECO hold buffers, 1,937 in all (clock report)
      - +6.4 (functional, ECO's extraction); slack passed in sign-off
      -
      - +3.0 (functional, ECO's extraction); slack passed in sign-off; flat timing at fast +3.03
      - 0
      - 0 router markers in the ECO's changed-net route (1,144 nets); drc and lvs pass
-     - 6,763.2 (standard cells from the final database, fill, decap and taps left out)
+     - 6,763.4 (sign-off)
      - :doc:`link_mend_build`; register skew 46.1 / 38.6 ps (slow / fast), clock slew at typical 54.8 ps at most
 
 Continuous integration

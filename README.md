@@ -7,13 +7,13 @@ Iris-RDU is the read-deduplication and reorder unit of an HBM3 controller, in AS
 The design at commit 81095e9 takes a burst whole across a link error. It is built by runs P13 (partition) and T17 (top) of one `make -j2 signoff` from an empty build folder, and by run T20, the top's ECO stage of commit af99bb1 run again on T17's routed database ([Build of the link error mend: runs P13 and T17 to T20](runs/link_mend_build.rst)). Commits after 81095e9 change the testbench, the documents and the top's ECO stage only; no stage before the ECO stage changed. Every figure below comes from P13 and T20 unless its row names another run. Status at the commit that carries these figures:
 
 - **Partition `rdu_part` (P13): signed off and released.** `make signoff`'s run gave `SIGNOFF PASS rdu_part: 28 passed` ([runs/signoff_p13_rdu_part.txt](runs/signoff_p13_rdu_part.txt)), and `signoff run signoff/rdu_part.toml --release` on the build, at commit 35dd7b0, gave `SIGNOFF PASS rdu_part: 29 passed`, lock included ([runs/release_p13_rdu_part.txt](runs/release_p13_rdu_part.txt)). Setup +19.4 ps, hold +3.4 ps, 6,461.0 um2, 22.04 mW; its route ended with no marker and its ECO stage had nothing to repair.
-- **Top `iris_rdu` (T20): not yet signed off.** T20 is the top's ECO stage of commit af99bb1 run again on T17's routed database: it splits the one slew pin that T17 left, repairs hold at the partitions' inputs with 12 ps more uncertainty (the partition's views read that hold about 10 ps better than flat timing, because `write_timing_model` leaves the derates out), and sizes up two clock leaves whose register pins read over 60 ps at typical. It ended at setup +6.4 ps and hold +3.0 ps on its extraction, with no slew miss and no router marker. `signoff run signoff/iris_rdu.toml --release` on T20 at commit 030412f had passed 26 checks when this was written (06:05, 107 minutes in), among them slack (39 of 39), electrical (13 of 13), clocks (16 of 16), drc, lvs, ir, power, gatesim, equiv, mutants, sdc, constrained and exceptions, with none failed; `routing`, `levels`, `goals` and `record` were still running, and the session's end stops it. So T20 has no verdict yet. The project's flat timing passes on T20 with P13 (fast hold +3.03 ps).
+- **Top `iris_rdu` (T20): signed off.** T20 is the top's ECO stage of commit af99bb1 run again on T17's routed database: it splits the one slew pin that T17 left, repairs hold at the partitions' inputs with 12 ps more uncertainty (the partition's views read that hold about 10 ps better than flat timing, because `write_timing_model` leaves the derates out), and sizes up two clock leaves whose register pins read over 60 ps at typical. `signoff run signoff/iris_rdu.toml --release` on T20, at commit 030412f, gave `SIGNOFF PASS iris_rdu: 30 passed`, lock included ([runs/release_t20_iris_rdu.txt](runs/release_t20_iris_rdu.txt)). Setup +6.5 ps, hold +3.0 ps, 6,763.4 um2, 132.97 mW, IR drop 7.61 mV (1.09%). The project's checks pass on T20 with P13, flat timing among them (fast hold +3.03 ps).
 
-Release 1.0 (runs P11 and T13, commit 0a7c3bf, [Clean build: runs P11 and T13](runs/clean_build.rst)) is the last released top, built from the RTL before the mend, with the fault that the mend removes. The build of release 1.1 (runs P12 and T16, [Clean build of release 1.1](runs/clean_build_1_1.rst)) released its partition; its top never got a sign-off verdict, because the build folder was lost with the machine while its `signoff run` was running.
+Release 1.0 (runs P11 and T13, commit 0a7c3bf, [Clean build: runs P11 and T13](runs/clean_build.rst)) is the previous release, built from the RTL before the mend, with the fault that the mend removes. The build of release 1.1 (runs P12 and T16, [Clean build of release 1.1](runs/clean_build_1_1.rst)) released its partition; its top never got a sign-off verdict, because the build folder was lost with the machine while its `signoff run` was running.
 
 ## Targets and results
 
-Each figure names the run that made it. Runs P1 to P13 and T1 to T20 are recorded in [runs/runs.rst](runs/runs.rst), each with its commit. The current column comes from runs P13 and T20: the partition's whole `signoff run` in `make -j2 signoff` (`SIGNOFF PASS rdu_part: 28 passed`), the top's `signoff run --release` on T20 at commit 030412f (26 checks passed and 4 still running when read, none failed), the stage logs and clock reports of the same builds, and the project's checks on T20 with P13. Release 1.0's column comes from runs P11 and T13 (RTL before the link error mend); release 1.1's figures are in its record.
+Each figure names the run that made it. Runs P1 to P13 and T1 to T20 are recorded in [runs/runs.rst](runs/runs.rst), each with its commit. The current column comes from runs P13 and T20: the partition's whole `signoff run` in `make -j2 signoff` (`SIGNOFF PASS rdu_part: 28 passed`), the top's `signoff run --release` on T20 at commit 030412f (`SIGNOFF PASS iris_rdu: 30 passed`), the stage logs and clock reports of the same builds, and the project's checks on T20 with P13. Release 1.0's column comes from runs P11 and T13 (RTL before the link error mend); release 1.1's figures are in its record.
 
 | target | specification | current design (P13, T20) | release 1.0 (P11, T13) |
 |---|---|---|---|
@@ -29,8 +29,8 @@ Each figure names the run that made it. Runs P1 to P13 and T1 to T20 are recorde
 | partition setup and hold | slack not negative | setup +19.4 ps, hold +3.4 ps, every mode and corner (P13 sign-off) | setup +16.4 ps, hold +1.1 ps |
 | top clock skew between its registers | at most 50 ps | after the tree 43.3 ps slow and 35.1 ps fast (T17); final 46.1 ps slow and 38.6 ps fast, no register more than 25 ps from the mean (T20 clock reports) | 79.7 ps slow, 56.1 ps fast |
 | top partition clock pins against target | within 15 ps | after the tree +5.6 to +14.0 ps slow and +7.0 to +15.0 ps fast (T17); final +11.0 to +31.6 ps slow and +10.9 to +26.2 ps fast, `u_part1` to `u_part3` missing (T20 clock reports) | -4.1 to +7.5 ps slow, -0.9 to +8.6 ps fast |
-| top setup and hold | slack not negative | slack passed, 39 of 39 items, both modes, every corner (T20 sign-off); the ECO stage's extraction: setup +6.4 ps, hold +3.0 ps | setup +6.0 ps, hold +3.7 ps |
-| routing, DRC, LVS | clean | partition: 0 router markers, routing, drc and lvs pass (P13 sign-off); top: 0 router markers in T17's route and in T20's changed-net route (1,144 nets); drc (3 of 3) and lvs (7 of 7) pass, `routing` still running when read (T20 sign-off) | pass at both levels |
+| top setup and hold | slack not negative | setup +6.5 ps, hold +3.0 ps; slack passed, 39 of 39 items, both modes, every corner (T20 sign-off); the ECO stage's extraction: setup +6.4 ps, hold +3.0 ps | setup +6.0 ps, hold +3.7 ps |
+| routing, DRC, LVS | clean | partition: 0 router markers, routing, drc and lvs pass (P13 sign-off); top: 0 router markers in T17's route and in T20's changed-net route (1,144 nets); routing, drc (3 of 3) and lvs (7 of 7) pass (T20 sign-off) | pass at both levels |
 | equivalence with the RTL | equal | both levels equal (`equiv`, `rtl`: P13 and T20 sign-off) | both levels equal |
 | gate-level simulation | every test passes | partition 24 of 24 (P13); top 24 of 24 (T20 sign-off) | 24 of 24 at both levels |
 | slew and capacitance | within the kit's limits | partition within, clock slew 46.2 ps at most against 60 ps (P13); top within: electrical 13 of 13 items (T20 sign-off); register clock slew at typical 54.8 ps at most against 60 ps (T20 clock report) | both levels within |
@@ -38,13 +38,13 @@ Each figure names the run that made it. Runs P1 to P13 and T1 to T20 are recorde
 | scan shift through every chain | no mismatch | pass on the final netlists: partition 8 chains, top 9 (8 and the `reg_clk` chain) (scan-shift, T20) | pass |
 | four-state reset simulation | no control output unknown after reset | pass at both levels, and fails with `rst_n` never asserted (four-state) | pass |
 | flat timing of the assembled block | slack not negative | slow: setup +6.51 ps, hold +17.94 ps; fast: setup +168.43 ps, hold +3.03 ps (flat-timing on sign-off's extraction, T20 with P13) | slow: setup +5.99 ps, hold +18.35 ps; fast: setup +157.57 ps, hold +2.76 ps |
-| static IR drop at virus power, by level | top 1.8%, partition 0.6% per rail | partition VDD 0.80 mV (0.11%), VSS 0.86 mV (0.12%) (P13 sign-off); top `ir` passed (2 of 2 items); the drop figures are written at the run's end, which had not come (T20 sign-off) | top 1.05% and 1.08%; partition 0.11% and 0.12% |
-| static IR drop at 1.25 x virus power, assembled | at most 3% per rail | not run on T20: it reads the top's sign-off report, written at the run's end (`scripts/ir_map.py`, T20 with P13) | 1.23% and 1.30% (T13 with P11, commit b05e019) |
-| power at virus activity | | partition 22.04 mW (P13 sign-off); top `power` passed (4 of 4 items); the figure is written at the run's end, which had not come (T20 sign-off) | partition 21.93 mW, top 133.7 mW |
-| SRAM power of the power run | 7 mW per partition, 16 mW top | partition 7.0 mW (P13); the top's not run on T20: it reads the top's sign-off report, written at the run's end (check-macro-power, T20 with P13) | 7.0 mW and 16.0 mW |
+| static IR drop at virus power, by level | top 1.8%, partition 0.6% per rail | partition VDD 0.80 mV (0.11%), VSS 0.86 mV (0.12%) (P13 sign-off); top 7.61 mV (1.09%) (T20 sign-off) | top 1.05% and 1.08%; partition 0.11% and 0.12% |
+| static IR drop at 1.25 x virus power, assembled | at most 3% per rail | VDD 1.247%, VSS 1.300% (`scripts/ir_map.py`, T20 with P13) | 1.23% and 1.30% (T13 with P11, commit b05e019) |
+| power at virus activity | | partition 22.04 mW (P13 sign-off); top 132.97 mW (T20 sign-off) | partition 21.93 mW, top 133.7 mW |
+| SRAM power of the power run | 7 mW per partition, 16 mW top | 7.0 mW and 16.0 mW (check-macro-power, T20 with P13) | 7.0 mW and 16.0 mW |
 | top hold buffers | at most 2,800 (half of T13's) | 1,937 (T20 clock report) | 5,719 |
-| top cell area | at most 6,900 um2 | not read: written at the sign-off run's end; 6,763.2 um2 summed from T20's final database (fill, decap and taps left out) (T20 sign-off) | 7,081.9 um2 |
-| one `make -j2 signoff` from an empty folder | within 6 hours, unattended | not met: the build of P13 and T17 was stopped once, 9 minutes in, and the top's hand-off came 4 h 32 min after the first start; the top then needed three more ECO stages (T18 to T20, 40 to 45 min each) and a sign-off of about 110 or more min | about 9.1 hours laid end to end |
+| top cell area | at most 6,900 um2 | 6,763.4 um2 (T20 sign-off) | 7,081.9 um2 |
+| one `make -j2 signoff` from an empty folder | within 6 hours, unattended | not met: the build of P13 and T17 was stopped once, 9 minutes in, and the top's hand-off came 4 h 32 min after the first start; the top then needed three more ECO stages (T18 to T20, 40 to 45 min each) and a sign-off of 113 min at 12 threads | about 9.1 hours laid end to end |
 
 ## What is closed and what is open
 
@@ -55,11 +55,12 @@ Done for the link error mend ([Build of the link error mend](runs/link_mend_buil
 - the `linkerr` run's `linkbeat` part lowers `mc_ctrl_up` with beat 0 (beat 1 following, or cut), one cycle before beat 0 and with beat 1, and checks every beat that reaches a client; it fails on the RTL before the mend;
 - a review of the changed link rule, whose findings and their coverage are in *Design review*, Review of the link error rule;
 - both levels built again from an empty folder (P13 and T17); the partition signed off and released (P13);
-- the top's ECO stage mended for T17's misses and run again on T17's routed database (T18 to T20): a slew driver with one load is split like its load, a split's point that falls on a partition moves out of it, the partitions' inputs are repaired with 12 ps more hold uncertainty, and clock leaves whose register pins read over 56 ps at typical are sized up; flat timing passes on T20 (fast hold +3.03 ps), and signoff/pending is empty.
+- the top's ECO stage mended for T17's misses and run again on T17's routed database (T18 to T20): a slew driver with one load is split like its load, a split's point that falls on a partition moves out of it, the partitions' inputs are repaired with 12 ps more hold uncertainty, and clock leaves whose register pins read over 56 ps at typical are sized up; flat timing passes on T20 (fast hold +3.03 ps), and signoff/pending is empty;
+- the top signed off: `signoff run --release` on T20 gave `SIGNOFF PASS iris_rdu: 30 passed`, and the SRAM-power and IR-map checks pass on it.
 
 Open, and the next work:
-- the top's sign-off: T20's `signoff run --release` had passed 26 checks and failed none when this was written, with `routing`, `levels`, `goals` and `record` still running (`routing` was checking again, in smaller parts, two tiles in which the router's checker had found markers on M2 and M3); the session's end stops it, so T20 has no verdict, and the SRAM-power and IR-map checks, which read its report, were not run on T20. The next work is that run again on T20's build (about 110 minutes at 12 threads, `drc` and the routing tiles most of it), then those two checks. Release 1.0 stands for the top until then, with the link error fault that the mend removes;
-- the 6-hour goal for one unattended `make -j2 signoff` is not met as stated: the build of P13 and T17 was stopped once, 9 minutes in, to take in the fan-out mend; the top's hand-off came 4 h 32 min after the first start, the top then needed three more ECO stages (T18 to T20, 40 to 45 minutes each), and its sign-off runs for over 107 minutes at 12 threads;
+- P13 and T20 are each signed off with `--release`, but no release record of their own beyond runs/link_mend_build.rst was written, and CI was not run locally on these commits;
+- the 6-hour goal for one unattended `make -j2 signoff` is not met as stated: the build of P13 and T17 was stopped once, 9 minutes in, to take in the fan-out mend; the top's hand-off came 4 h 32 min after the first start, the top then needed three more ECO stages (T18 to T20, 40 to 45 minutes each), and its sign-off ran 113 minutes at 12 threads;
 - register skew after the detailed route: met in T20 (46.1 ps slow, 38.6 ps fast), but the partitions' clock pins end 21.3 to 31.6 ps late at slow against 15 ps (`u_part1` to `u_part3`), because T17's route moved the top's registers 13.4 ps earlier and left the partition feeds;
 - the partition's Liberty views (and the top's) carry no derate: `write_timing_model` leaves `set_timing_derate` out, so the top reads hold at a partition input about 10 ps better than flat timing (4.4 to 11.8 ps over the 1,116 controller inputs of T17). The top's ECO stage repairs those inputs with a fixed 12 ps more hold uncertainty, taken from T17's measurement, and flat timing checks the result; the views themselves were not mended, and a chip-level check through the top's views has the same kind of gap at the block's inputs (*Integration notes*, Estimates);
 - the partition's route (90.6 minutes in P13, 68.0 in P12) is set by pin access and the grid's via stacks in the dense logic; taking the clock tree's double-spacing rule off for the route cut a clip's route time by 44%, and it has not been tried on the whole partition;
