@@ -162,8 +162,9 @@ even ones, so together they reset in every cycle of each transfer.
        ``miss_latency_cycles``. Then ``rst_n`` twice, with controller
        latencies of 21 and 20 cycles, and one read per partition after each,
        so that the first burst after reset lands in either slot phase. The
-       data credit timing above is checked throughout.
-     - latency target, landing and fan-out timing
+       data credit timing above is checked throughout. Last, the rates of
+       the request and return paths on the idle block (see Rates below).
+     - latency target, landing and fan-out timing, skid register rates
    * - ``+test=random +seed=3``
      - Reads spread at random over the pseudo-channels with new rows, which
        prints ``random_beats_per_cycle``; then attach-heavy traffic over a
@@ -406,6 +407,53 @@ show, so the first row and the first run's length (at most the cap) are taken
 from the commands. The testbench allows 16 ``reg_clk`` cycles for CONTROL to
 reach the main domain after a write or a reset.
 
+Rates
+~~~~~
+
+Every register between two units of the top is a two-entry skid register
+that passes one transfer per cycle, and ``arready`` is high whenever the
+ingress register can take one more request and a slot is free (*Top level*).
+The ``latency`` run holds the ports to the rates that follow from this. It
+runs these checks last, on the idle block, with controllers at 20 cycles of
+latency, no jitter and one cycle from a data credit to beat 0, and with
+``rready`` always high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 26
+
+   * - Check
+     - Stimulus and expectation
+     - Source
+   * - accept rate
+     - Each client in turn sends 33 back-to-back reads of new lines, spread
+       over the four pseudo-channels in turn, so that each partition gets
+       one read every four cycles. The first 32 fill the client's reorder
+       slots and must be taken in 32 consecutive cycles. The 33rd must be
+       taken in the cycle in which beat 1 of the oldest read is on R, the
+       first cycle in which that beat can be there.
+     - *Top level*, Units and Request path
+   * - stream, AR side
+     - All four clients at once, client c sending 24 back-to-back reads of
+       new lines to pseudo-channel c + 1, so that no two streams share a
+       partition or a client. On its way into an idle partition a read
+       passes four buffers of two entries (the ingress register, the
+       switch's client input and link registers, the partition's input
+       buffer), which fill at one read per cycle whatever the partition
+       does. The first eight reads of each stream must therefore be taken
+       in eight consecutive cycles.
+     - *Top level*, Units; *Partition microarchitecture*, Arrival pipeline
+   * - stream, R side
+     - The same streams. The partition takes one read every two cycles and
+       sends one beat per cycle, its six landing bursts cover the loop at
+       that rate, and the client takes one beat per cycle. The 48 beats of
+       each stream must therefore leave on R in 48 consecutive cycles.
+     - *Specification*, Latency and throughput; *Partition
+       microarchitecture*, Landing and fan-out, Return link
+
+The workload's ``read_beats_per_cycle`` is left to sign-off's goal check,
+and the testbench sets no bar on it.
+
 Running
 -------
 
@@ -464,7 +512,16 @@ Results).
 
 With the ``linkbeat`` part in the ``linkerr`` run, the same command at
 commit 8167237 caught 28 of 30 and 16 of 20 at the top and 26 of 30 and 19
-of 20 in the partition.
+of 20 in the partition. With the rate checks in ``latency``, CI's function
+steps (``.ci/run`` on a clean checkout of commit f7db967) caught 29 of 30
+(one more proved equivalent) and 16 of 20 at the top, and 26 of 30 and 19 of
+20 in the partition (one more control mutant proved equivalent). Coverage passed at both levels,
+with all lines and 371 of 375 branches at the top and 236 of 237 in the
+partition, the branches left being those named under Results. The
+mutant that the rate checks add at the top is the input buffer of
+``u_part2`` that drops its ready for a cycle after a push into an empty
+buffer (``stream rate: client 1 to mc2, read 8 of 8 taken 2 cycles after
+the one before, expected 1``).
 
 The top-level mutants caught by the new checks are a waiter free queue allowed to fill to 12 (exhaustion, a hang or a reused
 chain head), group 6 of the waiter free list never found (only 122 of 128
@@ -491,10 +548,6 @@ follow them through the RTL, and are left as they are:
 
    * - Mutant
      - Why the ports cannot show it
-   * - input buffer ready low after a push into an empty buffer
-       (``rdu_part_decode``)
-     - A0 runs once in two cycles, so the second request is still at the
-       head in time for its A0, and the skid register ahead holds it.
    * - row register gates of the open-row table: reset term dropped, or
        opened on a hit as well
      - The row flops have no reset and are written before use, and a hit
@@ -524,6 +577,11 @@ follow them through the RTL, and are left as they are:
      - Extra reads land after the registered read data has been taken, and
        in zero-delay simulation a macro clocked on the falling edge returns
        the same data to the same register.
+
+Mutant 110 of the top's control draw (the idle-and-request term of
+``control_write`` in ``rdu_reg_port`` inverted) also survives, in CI's
+function steps at commit f7db967 as before. It has not been followed through
+the RTL, so it is not in the table.
 
 The new checks were seen to fail on these mutants: the tag slot index
 (``mc3: command tag slot index 35 is not a slot of bank 0``), the chain head
@@ -669,3 +727,66 @@ before the pin-level reset gating fails the reset checks at the pins
 announces its queue depth one cycle after ``mc_ctrl_up`` rises fails
 ``credits`` at case 1, and a third read placed 44 cycles after the second
 instead of 4 fails the landing sweep with three commands for one line.
+
+Skid register rates
+~~~~~~~~~~~~~~~~~~~
+
+The bench with the rate checks in ``latency`` (commit f7db967,
+``signoff run signoff/iris_rdu.toml --only design,bench -j 12``) passed
+design 14 of 14 items and bench 16 of 16. The figures are unchanged
+(``read_beats_per_cycle`` 3.800, ``miss_latency_cycles`` 9,
+``random_beats_per_cycle`` 2.228). Every client took its 32 reads in 32
+consecutive cycles and its 33rd in the cycle of beat 1 of its oldest read,
+and every stream left on R at one beat per cycle. ``latency`` took 0.21 s of
+CPU time and the twelve runs 18.8 s together.
+
+With the ready of ``rdu_skid_buffer`` dropping for a cycle after each
+transfer (``in_ready_next`` as ``main_open & !(skid_valid | in_fire)`` in
+place of ``main_open | !(skid_valid | in_fire)``), the same command passed
+design and 15 of 16 bench items. Only ``latency`` failed, with 16 errors,
+the first being ``accept rate: client 0 read 2 of 32 taken 2 cycles after
+the one before, expected 1``. The workload printed ``read_beats_per_cycle``
+1.998 and passed, as did every other run.
+
+Each kind of instance was then slowed alone, in a scratch copy of the RTL in
+which a parameter of ``rdu_skid_buffer`` selects the slow ready per
+instance, and all twelve runs were made on each. Every kind fails
+``latency``, and no other run fails.
+
+.. list-table:: One kind of skid register at half rate
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - Instances slowed
+     - Checks that fail in ``latency`` (first message for client 0)
+     - ``read_beats_per_cycle``
+   * - ingress registers
+     - accept rate and stream AR side (``read 2 of 32 taken 2 cycles after
+       the one before``)
+     - 3.812
+   * - client input registers of the switch
+     - accept rate and stream AR side (``read 4 of 32 taken 2 cycles after
+       the one before``)
+     - 3.813
+   * - link registers of the switch
+     - stream AR side (``client 0 to mc1, read 6 of 8 taken 2 cycles after
+       the one before``)
+     - 3.804
+   * - partition input registers of the crossbar
+     - stream R side (``mc1 to client 0, beat 2 of 48 on R 2 cycles after
+       the one before``)
+     - 1.998
+   * - none (parameter off everywhere)
+     - none
+     - 3.800
+
+The workload's figure shows only the crossbar kind. A partition takes one
+read every two cycles, so a request register at half rate keeps up with it,
+and with the ingress or client input registers slowed the figure even rose
+slightly. A link register at half rate sits directly in front of that
+partition and is seen only while the buffers in front of an idle partition
+fill: a stream into it is taken five reads back to back instead of eight. In
+a trace of every port output of ``latency`` with the link registers slowed,
+``arready`` was the only output that changed, and the commands and R beats
+came in the same cycles. In the other runs the same change moves commands
+and R beats by a few cycles, which none of their checks pins down.

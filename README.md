@@ -48,7 +48,7 @@ Each figure names the run that made it. Runs P1 to P13 and T1 to T20 are recorde
 
 ## What is closed and what is open
 
-Closed: the specification and interface (doc/), the protocol models (`make model`: no error, run before the link error mend, see *Protocol models*), the RTL of both levels, the self-checking testbench with 90% coverage and the mutant bars met at both levels (its locked files equal the locked copy that `signoff run` compares), constraints for the `func` and `shift` modes, the flow scripts of both levels from synthesis to hand-off views with a scan chain description, and the project's own checks, each seen to fail on its bad case: four-state simulation, scan shift, flat timing at both corners, SLVT share, channel width, SRAM power and the assembled IR map, with the floorplan and scan targets in CI. Each hand-off folder has GDS, LEF, Liberty at three corners, netlist, SPEF under each corner's name, SDC per mode, the scan chain description, the final timing report and a manifest, and the top's has the assembled IR map. signoff/pending is empty.
+Closed: the specification and interface (doc/), the protocol models (`make model`: no error, run before the link error mend, see *Protocol models*), the RTL of both levels, the self-checking testbench with 90% coverage and the mutant bars met at both levels, constraints for the `func` and `shift` modes, the flow scripts of both levels from synthesis to hand-off views with a scan chain description, and the project's own checks, each seen to fail on its bad case: four-state simulation, scan shift, flat timing at both corners, SLVT share, channel width, SRAM power and the assembled IR map, with the floorplan and scan targets in CI. Each hand-off folder has GDS, LEF, Liberty at three corners, netlist, SPEF under each corner's name, SDC per mode, the scan chain description, the final timing report and a manifest, and the top's has the assembled IR map. signoff/pending is empty.
 
 Done for the link error mend ([Build of the link error mend](runs/link_mend_build.rst)):
 - a burst whose beat 0 is taken before a link error is taken whole, and a ring entry is returned only once its beat 1 has landed, so no beat that the partition did not take from `mc_rd_*` reaches a client (*Interface*, Controller link);
@@ -67,7 +67,8 @@ Open, and the next work:
 - the top's scan order could stitch each scan input to a flop on the same clock leaf, which would take about 300 hold buffers out; not done;
 - the power virus does not reach the burst-list SRAM of each partition, which the requirements' virus should access every cycle; its power is counted at the specified 2 mW all the same ([Power and static IR drop](runs/power_ir.rst));
 - the `linkbeat` part does not produce a fall two or more cycles before beat 0, a fall at a beat 0 that follows another burst's beat 1, a fall under R back-pressure, or a controller reset between the beats (the model's drop stands in for it), and the protocol models were not run again with the rule that a burst is taken whole;
-- the top's mutant that inverts the idle-and-request term of the register port's `control_write` survives, and *Verification* does not explain it;
+- the testbench's `latency` run now also checks the rates of the skid registers at the ports (commit f7db967, *Verification*, Rates); it catches a skid register whose ready drops for a cycle after each transfer, which passed every run before. `tb/iris_rdu_tb.sv` therefore differs from the locked copy that `signoff run` compares, so the `lock` check fails outside CI until the locked copy follows, and the new checks have not been run on the netlists (`gatesim`), whose build folders are not on this machine.;
+- the top's mutant that inverts the idle-and-request term of the register port's `control_write` survives, and *Verification* names it but does not explain it;
 - review items K1 (partly), K4, K7 and K10 of the 1.1 clock plan, R2, R7 to R12 of the clock review, C1, C3, C4 and C8 of the trim review, R2-2, R2-3, R2-4 and R2-8, E-1, E-2 and E-6, G2 to G4 and G6 of the grid review, W1 (no lock-up latch between partition chains), W4 (a capture protocol is written in the integration notes, not tried) and V5 are open; W5 and W6 are accepted with their reasons, and L2 of the link error review is outside the controller's beats rule (doc/design_review.rst);
 - `duplicates` lists the top's clock stage and the partition's as sharing their repair sequence (flow/iris_rdu/cts.tcl and flow/common/cts.tcl), and the top's global-route stage as repeating the set-up lines of the partition's global-route and ECO stages (flow/iris_rdu/grt.tcl, flow/common/global_route.tcl and flow/common/eco.tcl);
 - the system rules of the interface (write ordering, controller reset only with `rst_n`) cannot be checked by the testbench, which has no write path and no second reset source.
