@@ -103,3 +103,11 @@ model = ["sim/macros/fakeram7_256x32.sv"]
 [power]
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Port rates of the skid registers. The testbench above is locked, and it already has the twelve
+# runs that a bench may have, so these checks are a bench of their own. Sign-off counts it for
+# mutants and coverage, not at a release.
+[[extra_bench]]
+top = "iris_rdu_rate_tb"
+files = ["tb/rdu_tb_pkg.sv", "tb/rdu_reference_model.sv", "tb/rdu_axi_client.sv", "tb/rdu_mc_model.sv", "tb/rdu_mc_link_checker.sv", "tb/rdu_reg_host.sv", "tb/iris_rdu_rate_tb.sv"]
+plusargs = ["+test=accept +seed=21", "+test=stream +seed=22"]

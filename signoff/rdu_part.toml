@@ -88,3 +88,33 @@ to_ns = "workload_end_ns"
 name = "fakeregfile_64x64"
 lib = { slow = "build/kit/fakeregfile_64x64.lib", typical = "build/kit/fakeregfile_64x64.lib", fast = "build/kit/fakeregfile_64x64.lib" }
 model = ["sim/macros/fakeregfile_64x64.sv"]
+
+# Port rates of the skid registers, a bench of its own beside the locked one (see the top's
+# configuration). The SRAM model is listed because sign-off gives an extra bench no macro model
+# of the level above.
+[[extra_bench]]
+top = "iris_rdu_rate_tb"
+files = [
+  "rtl/rdu_pkg.sv",
+  "rtl/rdu_sync.sv",
+  "rtl/rdu_reset_sync.sv",
+  "rtl/rdu_skid_buffer.sv",
+  "rtl/rdu_round_robin.sv",
+  "rtl/rdu_reorder_ram.sv",
+  "rtl/rdu_ingress.sv",
+  "rtl/rdu_request_switch.sv",
+  "rtl/rdu_return_crossbar.sv",
+  "rtl/rdu_reorder_buffer.sv",
+  "rtl/rdu_event_counters.sv",
+  "rtl/rdu_reg_port.sv",
+  "rtl/iris_rdu.sv",
+  "sim/macros/fakeregfile_64x64.sv",
+  "tb/rdu_tb_pkg.sv",
+  "tb/rdu_reference_model.sv",
+  "tb/rdu_axi_client.sv",
+  "tb/rdu_mc_model.sv",
+  "tb/rdu_mc_link_checker.sv",
+  "tb/rdu_reg_host.sv",
+  "tb/iris_rdu_rate_tb.sv",
+]
+plusargs = ["+test=accept +seed=21", "+test=stream +seed=22"]

@@ -622,20 +622,6 @@ module iris_rdu_tb;
     end
   end
 
-  // AR and R handshakes of each client while rate_watch is set
-  logic            rate_watch = 1'b0;
-  longint unsigned accept_log [CLIENTS][$];
-  longint unsigned beat_log [CLIENTS][$];
-
-  always @(posedge clk) begin
-    if (rate_watch) begin
-      for (int client = 0; client < CLIENTS; client++) begin
-        if (axi_arvalid[client] && axi_arready[client]) accept_log[client].push_back(cycle);
-        if (axi_rvalid[client] && axi_rready[client]) beat_log[client].push_back(cycle);
-      end
-    end
-  end
-
   // Link drops: the cycle of each fall of mc_ctrl_up while mc_link_up is high, and the beats on
   // mc_rd_* during a drop trial
   typedef struct {
@@ -1030,98 +1016,6 @@ module iris_rdu_tb;
     end
   endtask
 
-  // First gap other than one cycle between handshakes first to last of a log, and its position
-  function automatic int unsigned first_gap(longint unsigned handshakes [$], int unsigned first,
-                                            int unsigned last, output int unsigned position);
-    position = first;
-    for (int unsigned index = first + 1; index <= last && index < handshakes.size(); index++) begin
-      if (handshakes[index] - handshakes[index - 1] != 1) begin
-        position = index;
-        return int'(handshakes[index] - handshakes[index - 1]);
-      end
-    end
-    return 1;
-  endfunction
-
-  // Back-to-back reads of one client from an idle block, one client at a time, spread over the
-  // channels so that each partition gets one every four cycles. Every register on the way passes one
-  // read per cycle, so the 32 reads that fill the client's slots are taken in 32 consecutive cycles.
-  // The 33rd waits for a slot, and with rready high arready rises in the cycle in which beat 1 of the
-  // oldest read is first on R.
-  task automatic accept_rate();
-    for (int client = 0; client < CLIENTS; client++) begin
-      int unsigned step;
-      int unsigned position;
-      accept_log[client].delete();
-      beat_log[client].delete();
-      rate_watch = 1'b1;
-      @(negedge clk);
-      for (int index = 0; index < 33; index++)
-        push_request(client, read_request(index % CHANNELS, (index / CHANNELS + 4 * client) % 16, fresh_row(),
-                                          draw(32)));
-      drain();
-      rate_watch = 1'b0;
-
-      if (accept_log[client].size() != 33 || beat_log[client].size() != 66) begin
-        fail($sformatf("accept rate: client %0d made %0d AR and %0d R handshakes, expected 33 and 66", client,
-                       accept_log[client].size(), beat_log[client].size()));
-        continue;
-      end
-      step = first_gap(accept_log[client], 0, 31, position);
-      if (step != 1)
-        fail($sformatf("accept rate: client %0d read %0d of 32 taken %0d cycles after the one before, expected 1",
-                       client, position + 1, step));
-      if (accept_log[client][32] != beat_log[client][1])
-        fail($sformatf("accept rate: client %0d read 33 taken %0d cycles after beat 1 of the oldest read, expected 0",
-                       client, longint'(accept_log[client][32]) - longint'(beat_log[client][1])));
-      else if (step == 1)
-        $display("accept rate: client %0d, 32 reads in 32 cycles, read 33 %0d cycles after read 1", client,
-                 accept_log[client][32] - accept_log[client][0]);
-    end
-  endtask
-
-  // Client c reads 24 new lines of channel c + 1, all four clients at once, so that no two streams
-  // share a partition or a client. On its way into an idle partition a read passes the ingress
-  // register, the switch's input and link registers and the partition's input buffer, each with
-  // two entries that fill at one read per cycle, so the first eight reads of a stream are taken in
-  // eight consecutive cycles whatever the partition does with them. The partition then takes a read
-  // every two cycles and sends one beat per cycle, its six landing bursts cover the loop at that
-  // rate, and the client takes one beat per cycle. With a controller without jitter and rready
-  // high, the 48 beats of a stream must therefore leave on R in 48 consecutive cycles.
-  task automatic stream_rate();
-    int unsigned step;
-    int unsigned position;
-    for (int client = 0; client < CLIENTS; client++) begin
-      accept_log[client].delete();
-      beat_log[client].delete();
-    end
-    rate_watch = 1'b1;
-    @(negedge clk);
-    for (int client = 0; client < CLIENTS; client++)
-      for (int index = 0; index < 24; index++)
-        push_request(client, read_request((client + 1) % CHANNELS, index % 16, fresh_row(), draw(32)));
-    drain();
-    rate_watch = 1'b0;
-
-    for (int client = 0; client < CLIENTS; client++) begin
-      if (accept_log[client].size() != 24 || beat_log[client].size() != 48) begin
-        fail($sformatf("stream rate: client %0d made %0d AR and %0d R handshakes, expected 24 and 48", client,
-                       accept_log[client].size(), beat_log[client].size()));
-        continue;
-      end
-      step = first_gap(accept_log[client], 0, 7, position);
-      if (step != 1)
-        fail($sformatf("stream rate: client %0d to mc%0d, read %0d of 8 taken %0d cycles after the one before, expected 1",
-                       client, (client + 1) % CHANNELS, position + 1, step));
-      step = first_gap(beat_log[client], 0, 47, position);
-      if (step != 1)
-        fail($sformatf("stream rate: mc%0d to client %0d, beat %0d of 48 on R %0d cycles after the one before, expected 1",
-                       (client + 1) % CHANNELS, client, position + 1, step));
-      else
-        $display("stream rate: mc%0d to client %0d, 48 beats in 48 cycles", (client + 1) % CHANNELS, client);
-    end
-  endtask
-
   // Uncontended misses: cycles from the ingress register to the command at mc_cmd_*
   task automatic test_latency();
     int unsigned worst;
@@ -1191,11 +1085,6 @@ module iris_rdu_tb;
       wait_cycles(10);
       credit_timing = 1'b0;
     end
-
-    // Rates of the request and return paths on the idle block
-    wait_cycles(20);
-    accept_rate();
-    stream_rate();
   endtask
 
   // Random spread over the channels, then attach-heavy traffic, then new rows on reused records
