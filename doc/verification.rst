@@ -50,6 +50,10 @@ Testbench parts
    * - ``iris_rdu_tb``
      - Clocks, resets, traffic generators, port monitors, watchdogs and the
        runs.
+   * - ``iris_rdu_rate_tb``
+     - A second testbench of the same top with the rate checks (see Rates).
+       It has its own start-up and port connections and reuses the modules
+       above, with the reference models and link checkers on.
 
 Controller model
 ~~~~~~~~~~~~~~~~
@@ -162,9 +166,8 @@ even ones, so together they reset in every cycle of each transfer.
        ``miss_latency_cycles``. Then ``rst_n`` twice, with controller
        latencies of 21 and 20 cycles, and one read per partition after each,
        so that the first burst after reset lands in either slot phase. The
-       data credit timing above is checked throughout. Last, the rates of
-       the request and return paths on the idle block (see Rates below).
-     - latency target, landing and fan-out timing, skid register rates
+       data credit timing above is checked throughout.
+     - latency target, landing and fan-out timing
    * - ``+test=random +seed=3``
      - Reads spread at random over the pseudo-channels with new rows, which
        prints ``random_beats_per_cycle``; then attach-heavy traffic over a
@@ -413,10 +416,15 @@ Rates
 Every register between two units of the top is a two-entry skid register
 that passes one transfer per cycle, and ``arready`` is high whenever the
 ingress register can take one more request and a slot is free (*Top level*).
-The ``latency`` run holds the ports to the rates that follow from this. It
-runs these checks last, on the idle block, with controllers at 20 cycles of
-latency, no jitter and one cycle from a data credit to beat 0, and with
-``rready`` always high.
+The testbench ``iris_rdu_rate_tb`` holds the ports to the rates that follow
+from this. Each of its two runs starts the block with both resets at their
+minimum lengths, waits for the four controller links, and makes one check
+below on the idle block, with controllers at 20 cycles of latency, no jitter
+and one cycle from a data credit to beat 0, and with ``rready`` always high.
+The reference models check the data of every beat as in ``iris_rdu_tb``.
+The checks are not in ``iris_rdu_tb``, because that file must equal the
+customer's locked copy and already has the twelve runs that sign-off allows
+a testbench.
 
 .. list-table::
    :header-rows: 1
@@ -425,7 +433,7 @@ latency, no jitter and one cycle from a data credit to beat 0, and with
    * - Check
      - Stimulus and expectation
      - Source
-   * - accept rate
+   * - accept rate (``+test=accept +seed=21``)
      - Each client in turn sends 33 back-to-back reads of new lines, spread
        over the four pseudo-channels in turn, so that each partition gets
        one read every four cycles. The first 32 fill the client's reorder
@@ -433,7 +441,7 @@ latency, no jitter and one cycle from a data credit to beat 0, and with
        taken in the cycle in which beat 1 of the oldest read is on R, the
        first cycle in which that beat can be there.
      - *Top level*, Units and Request path
-   * - stream, AR side
+   * - stream, AR side (``+test=stream +seed=22``)
      - All four clients at once, client c sending 24 back-to-back reads of
        new lines to pseudo-channel c + 1, so that no two streams share a
        partition or a client. On its way into an idle partition a read
@@ -443,7 +451,7 @@ latency, no jitter and one cycle from a data credit to beat 0, and with
        does. The first eight reads of each stream must therefore be taken
        in eight consecutive cycles.
      - *Top level*, Units; *Partition microarchitecture*, Arrival pipeline
-   * - stream, R side
+   * - stream, R side (``+test=stream +seed=22``)
      - The same streams. The partition takes one read every two cycles and
        sends one beat per cycle, its six landing bursts cover the loop at
        that rate, and the client takes one beat per cycle. The 48 beats of
@@ -453,6 +461,14 @@ latency, no jitter and one cycle from a data credit to beat 0, and with
 
 The workload's ``read_beats_per_cycle`` is left to sign-off's goal check,
 and the testbench sets no bar on it.
+
+Both sign-off configurations list ``iris_rdu_rate_tb`` as an extra bench.
+Sign-off runs it in the mutants check, where every run must pass with no
+mutant on, and in the coverage check, where a failing run fails the check.
+It does not run it in the bench check or at gate level, and at a release
+the mutants and coverage checks count ``iris_rdu_tb`` alone. A rate fault
+is therefore caught by CI's function steps and by any run of those two
+checks, but not by a release run on its own.
 
 Running
 -------
@@ -470,11 +486,18 @@ example::
 
     obj_dir/Viris_rdu_tb +test=workload +seed=1 +period_ns=1.111
 
+The rate testbench is run by the mutants and coverage checks::
+
+    signoff run signoff/iris_rdu.toml --only mutants,coverage
+
+or built the same way with ``--top-module iris_rdu_rate_tb`` and
+``tb/iris_rdu_rate_tb.sv`` in place of ``tb/iris_rdu_tb.sv``.
+
 Mutants
 -------
 
 The mutants check of sign-off draws its mutants from the RTL and runs every
-run of this testbench on each. The top's counts below are from
+run of both testbenches on each. The top's counts below are from
 ``signoff run signoff/iris_rdu.toml --only mutants --out build/mut/top -j 6``
 before the checks above were added and from the same command with the
 testbench as it stood before the ``records`` run (682 s). The partition's
@@ -512,16 +535,16 @@ Results).
 
 With the ``linkbeat`` part in the ``linkerr`` run, the same command at
 commit 8167237 caught 28 of 30 and 16 of 20 at the top and 26 of 30 and 19
-of 20 in the partition. With the rate checks in ``latency``, CI's function
-steps (``.ci/run`` on a clean checkout of commit f7db967) caught 29 of 30
-(one more proved equivalent) and 16 of 20 at the top, and 26 of 30 and 19 of
-20 in the partition (one more control mutant proved equivalent). Coverage passed at both levels,
-with all lines and 371 of 375 branches at the top and 236 of 237 in the
-partition, the branches left being those named under Results. The
-mutant that the rate checks add at the top is the input buffer of
+of 20 in the partition. Run F1 (see Results), with the rate checks in
+``iris_rdu_rate_tb`` at commit 4d444a9, caught 29 of 30 (one more proved
+equivalent) and 16 of 20 at the top, and 26 of 30 and 19 of 20 in the
+partition (one more control mutant proved equivalent). Coverage passed at
+both levels, with all lines and 371 of 375 branches at the top and 236 of
+237 in the partition, the branches left being those named under Results.
+The mutant that the rate testbench adds at the top is the input buffer of
 ``u_part2`` that drops its ready for a cycle after a push into an empty
-buffer (``stream rate: client 1 to mc2, read 8 of 8 taken 2 cycles after
-the one before, expected 1``).
+buffer, which ``stream`` catches. Sign-off reports that ``iris_rdu_tb``
+alone catches 28 of 30 at the top, the count that binds at a release.
 
 The top-level mutants caught by the new checks are a waiter free queue allowed to fill to 12 (exhaustion, a hang or a reused
 chain head), group 6 of the waiter free list never found (only 122 of 128
@@ -579,9 +602,9 @@ follow them through the RTL, and are left as they are:
        the same data to the same register.
 
 Mutant 110 of the top's control draw (the idle-and-request term of
-``control_write`` in ``rdu_reg_port`` inverted) also survives, in CI's
-function steps at commit f7db967 as before. It has not been followed through
-the RTL, so it is not in the table.
+``control_write`` in ``rdu_reg_port`` inverted) also survives, in run F1
+as before. It has not been followed through the RTL, so it is not in the
+table.
 
 The new checks were seen to fail on these mutants: the tag slot index
 (``mc3: command tag slot index 35 is not a slot of bank 0``), the chain head
@@ -731,53 +754,62 @@ instead of 4 fails the landing sweep with three commands for one line.
 Skid register rates
 ~~~~~~~~~~~~~~~~~~~
 
-The bench with the rate checks in ``latency`` (commit f7db967,
-``signoff run signoff/iris_rdu.toml --only design,bench -j 12``) passed
-design 14 of 14 items and bench 16 of 16. The figures are unchanged
-(``read_beats_per_cycle`` 3.800, ``miss_latency_cycles`` 9,
-``random_beats_per_cycle`` 2.228). Every client took its 32 reads in 32
-consecutive cycles and its 33rd in the cycle of beat 1 of its oldest read,
-and every stream left on R at one beat per cycle. ``latency`` took 0.21 s of
-CPU time and the twelve runs 18.8 s together.
+Run F1 is ``signoff run CONFIG --only lock,design,bench,mutants,coverage
+-j 4`` at each level on commit 4d444a9, the first with
+``iris_rdu_rate_tb``. Lock, design, bench, coverage and mutants passed at
+both levels (counts under Mutants). Both rate runs passed in the mutants and
+coverage checks. Every client took its 32 reads in 32 consecutive cycles
+and its 33rd in the cycle of beat 1 of its oldest read, 43 or 48 cycles
+after its first, and every stream left on R at one beat per cycle. In a
+Verilator build of the rate testbench alone, outside sign-off, ``accept``
+took 0.03 to 0.04 s of CPU time and ``stream`` 0.01 to 0.02 s.
 
 With the ready of ``rdu_skid_buffer`` dropping for a cycle after each
 transfer (``in_ready_next`` as ``main_open & !(skid_valid | in_fire)`` in
-place of ``main_open | !(skid_valid | in_fire)``), the same command passed
-design and 15 of 16 bench items. Only ``latency`` failed, with 16 errors,
-the first being ``accept rate: client 0 read 2 of 32 taken 2 cycles after
-the one before, expected 1``. The workload printed ``read_beats_per_cycle``
-1.998 and passed, as did every other run.
+place of ``main_open | !(skid_valid | in_fire)``), ``--only lock,coverage``
+on a copy of commit 4d444a9 passed lock and failed coverage at both levels,
+because ``accept`` failed with 8 errors, the first being ``accept rate:
+client 0 read 2 of 32 taken 2 cycles after the one before, expected 1``.
+``--only mutants`` at the top failed the same way, on its run of ``accept``
+with no mutant on. In the Verilator build of the rate testbench alone,
+``stream`` failed too (``stream rate: client 0 to mc1, read 2 of 8 taken 2
+cycles after the one before, expected 1``).
 
-Each kind of instance was then slowed alone, in a scratch copy of the RTL in
-which a parameter of ``rdu_skid_buffer`` selects the slow ready per
-instance, and all twelve runs were made on each. Every kind fails
-``latency``, and no other run fails.
+Each kind of instance was then slowed alone in that build, in a scratch
+copy of the RTL in which the instances of one kind use a copy of
+``rdu_skid_buffer`` with the slow ready. Every kind fails at least one run.
+The last column comes from the ``workload`` run of ``iris_rdu_tb`` with the
+same kind slowed, made in an earlier scratch copy.
 
 .. list-table:: One kind of skid register at half rate
    :header-rows: 1
-   :widths: 26 52 22
+   :widths: 24 12 40 24
 
    * - Instances slowed
-     - Checks that fail in ``latency`` (first message for client 0)
+     - ``accept``
+     - ``stream`` (first message, client 0)
      - ``read_beats_per_cycle``
    * - ingress registers
-     - accept rate and stream AR side (``read 2 of 32 taken 2 cycles after
-       the one before``)
+     - fails (``read 2 of 32``)
+     - fails (``read 2 of 8 taken 2 cycles after the one before``)
      - 3.812
    * - client input registers of the switch
-     - accept rate and stream AR side (``read 4 of 32 taken 2 cycles after
-       the one before``)
+     - fails (``read 4 of 32``)
+     - fails (``read 4 of 8 taken 2 cycles after the one before``)
      - 3.813
    * - link registers of the switch
-     - stream AR side (``client 0 to mc1, read 6 of 8 taken 2 cycles after
-       the one before``)
+     - passes
+     - fails (``client 0 to mc1, read 6 of 8 taken 2 cycles after the one
+       before``)
      - 3.804
    * - partition input registers of the crossbar
-     - stream R side (``mc1 to client 0, beat 2 of 48 on R 2 cycles after
-       the one before``)
+     - passes
+     - fails (``mc1 to client 0, beat 2 of 48 on R 2 cycles after the one
+       before``)
      - 1.998
-   * - none (parameter off everywhere)
-     - none
+   * - none
+     - passes
+     - passes
      - 3.800
 
 The workload's figure shows only the crossbar kind. A partition takes one
@@ -786,7 +818,10 @@ and with the ingress or client input registers slowed the figure even rose
 slightly. A link register at half rate sits directly in front of that
 partition and is seen only while the buffers in front of an idle partition
 fill: a stream into it is taken five reads back to back instead of eight. In
-a trace of every port output of ``latency`` with the link registers slowed,
-``arready`` was the only output that changed, and the commands and R beats
-came in the same cycles. In the other runs the same change moves commands
-and R beats by a few cycles, which none of their checks pins down.
+the runs of ``iris_rdu_tb`` the same change moves commands and R beats by a
+few cycles, which none of their checks pins down.
+
+The rate checks were also seen to fail on bad inputs of the testbench
+itself: a 200-cycle watchdog, controllers held in reset (``the controller
+links did not come up``), ``arready`` tied low (``made 0 AR and 0 R
+handshakes``) and an unknown test name.

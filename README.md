@@ -4,7 +4,7 @@ Iris-RDU is the read-deduplication and reorder unit of an HBM3 controller, in AS
 
 ![iris_rdu after its ECO stage, run T20](runs/iris_rdu_t20.png)
 
-The design at commit 81095e9 takes a burst whole across a link error. It is built by runs P13 (partition) and T17 (top) of one `make -j2 signoff` from an empty build folder, and by run T20, the top's ECO stage of commit af99bb1 run again on T17's routed database ([Build of the link error mend: runs P13 and T17 to T20](runs/link_mend_build.rst)). Commits after 81095e9 change the testbench, the documents and the top's ECO stage only; no stage before the ECO stage changed. Every figure below comes from P13 and T20 unless its row names another run. Status at the commit that carries these figures:
+The design at commit 81095e9 takes a burst whole across a link error. It is built by runs P13 (partition) and T17 (top) of one `make -j2 signoff` from an empty build folder, and by run T20, the top's ECO stage of commit af99bb1 run again on T17's routed database ([Build of the link error mend: runs P13 and T17 to T20](runs/link_mend_build.rst)). Commits after 81095e9 change the testbench (with a second testbench, listed in both sign-off configurations), the documents and the top's ECO stage only; no stage before the ECO stage changed. Every figure below comes from P13 and T20 unless its row names another run. Status at the commit that carries these figures:
 
 - **Partition `rdu_part` (P13): signed off and released.** `make signoff`'s run gave `SIGNOFF PASS rdu_part: 28 passed` ([runs/signoff_p13_rdu_part.txt](runs/signoff_p13_rdu_part.txt)), and `signoff run signoff/rdu_part.toml --release` on the build, at commit 35dd7b0, gave `SIGNOFF PASS rdu_part: 29 passed`, lock included ([runs/release_p13_rdu_part.txt](runs/release_p13_rdu_part.txt)). Setup +19.4 ps, hold +3.4 ps, 6,461.0 um2, 22.04 mW; its route ended with no marker and its ECO stage had nothing to repair.
 - **Top `iris_rdu` (T20): signed off.** T20 is the top's ECO stage of commit af99bb1 run again on T17's routed database: it splits the one slew pin that T17 left, repairs hold at the partitions' inputs with 12 ps more uncertainty (the partition's views read that hold about 10 ps better than flat timing, because `write_timing_model` leaves the derates out), and sizes up two clock leaves whose register pins read over 60 ps at typical. `signoff run signoff/iris_rdu.toml --release` on T20, at commit 030412f, gave `SIGNOFF PASS iris_rdu: 30 passed`, lock included ([runs/release_t20_iris_rdu.txt](runs/release_t20_iris_rdu.txt)). Setup +6.5 ps, hold +3.0 ps, 6,763.4 um2, 132.97 mW, IR drop 7.61 mV (1.09%). The project's checks pass on T20 with P13, flat timing among them (fast hold +3.03 ps).
@@ -67,7 +67,8 @@ Open, and the next work:
 - the top's scan order could stitch each scan input to a flop on the same clock leaf, which would take about 300 hold buffers out; not done;
 - the power virus does not reach the burst-list SRAM of each partition, which the requirements' virus should access every cycle; its power is counted at the specified 2 mW all the same ([Power and static IR drop](runs/power_ir.rst));
 - the `linkbeat` part does not produce a fall two or more cycles before beat 0, a fall at a beat 0 that follows another burst's beat 1, a fall under R back-pressure, or a controller reset between the beats (the model's drop stands in for it), and the protocol models were not run again with the rule that a burst is taken whole;
-- the testbench's `latency` run now also checks the rates of the skid registers at the ports (commit f7db967, *Verification*, Rates); it catches a skid register whose ready drops for a cycle after each transfer, which passed every run before. `tb/iris_rdu_tb.sv` therefore differs from the locked copy that `signoff run` compares, so the `lock` check fails outside CI until the locked copy follows, and the new checks have not been run on the netlists (`gatesim`), whose build folders are not on this machine.;
+- the rates of the skid registers at the ports are checked by a second testbench, `iris_rdu_rate_tb` (*Verification*, Rates), because `tb/iris_rdu_tb.sv` must equal the locked copy and already has twelve runs. It catches a skid register whose ready drops for a cycle after each transfer, which passes every run of `iris_rdu_tb`. Sign-off runs it only in its mutants and coverage checks, so CI's function steps catch that fault, but the bench check, gate-level simulation and a `--release` run do not run it; it has not been run on any netlist;
+- the assertion of `rdu_free_list` that a take never exceeds the queue is checked from the first `clk` edge, before the reset has reached the partition's reset register, so from some random starts it fails there (`latency` with `+verilator+rand+reset+2 +verilator+seed+7`, in `u_part2.u_burst_free` at the first edge); sign-off's random-start run uses seed 1 and passes, and the assertion was not changed;
 - the top's mutant that inverts the idle-and-request term of the register port's `control_write` survives, and *Verification* names it but does not explain it;
 - review items K1 (partly), K4, K7 and K10 of the 1.1 clock plan, R2, R7 to R12 of the clock review, C1, C3, C4 and C8 of the trim review, R2-2, R2-3, R2-4 and R2-8, E-1, E-2 and E-6, G2 to G4 and G6 of the grid review, W1 (no lock-up latch between partition chains), W4 (a capture protocol is written in the integration notes, not tried) and V5 are open; W5 and W6 are accepted with their reasons, and L2 of the link error review is outside the controller's beats rule (doc/design_review.rst);
 - `duplicates` lists the top's clock stage and the partition's as sharing their repair sequence (flow/iris_rdu/cts.tcl and flow/common/cts.tcl), and the top's global-route stage as repeating the set-up lines of the partition's global-route and ECO stages (flow/iris_rdu/grt.tcl, flow/common/global_route.tcl and flow/common/eco.tcl);
